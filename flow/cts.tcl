@@ -40,22 +40,26 @@ proc add_buffer {name cell x y input} {
     [$inst findITerm A] connect $input
     set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
-    [$inst findITerm X] connect $net
+    set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+    $output connect $net
     return $inst
 }
 
 # Trunk and H-tree
-# The trunk and both levels of the H run on met3 and met4 at twice the width and spacing, so that their
-# delay hardly depends on the neighbours.
-create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+# The trunk and both levels of the H run on met3 and met4, on met4 at twice the width and spacing, so that
+# their delay hardly depends on the neighbours. On met3 the wider rule found no straight way past the power
+# grid's via stacks under the met4 straps: the router jogged the bar up to met4 and back at every strap, and
+# its 1.5 mm came to 1.6 kOhm and 0.26 ns more than the placement's estimate. At met3's own rule it ran to
+# 0.43 kOhm.
+create_ndr -name clock_trunk -width {met4 *2} -spacing {met4 *2}
 
 set port_net [[$block findBTerm clk_core] getNet]
 set trunk_nets {}
 set tap_nets {}
 foreach buffer $trunk_buffers {
-    lassign $buffer name x y parent
+    lassign $buffer name cell x y parent
     set input [expr {$parent eq "port" ? $port_net : [$block findNet ${parent}_net]}]
-    set inst [add_buffer $name $trunk_cell $x $y $input]
+    set inst [add_buffer $name $cell $x $y $input]
     if {[string match clock_tap_* $name]} {
         lappend tap_nets ${name}_net
     } else {
@@ -89,6 +93,26 @@ foreach sink $rx_sinks {
     set iterm [[$block findInst $inst_name] findITerm $pin]
     $iterm disconnect
     $iterm connect [$block findNet ${driver}_net]
+}
+
+# Clock gates
+# Placement leaves a unit's clock gate beside the logic of its enable, often at one end of the registers that
+# it drives, so that its tree has to reach across them. Each gate moves to the median of its registers.
+foreach inst [$block getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend xs [expr {$x / double($dbu)}]
+        lappend ys [expr {$y / double($dbu)}]
+    }
+    if {![llength $xs]} continue
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set middle [expr {[llength $xs] / 2}]
+    place_at $inst [lindex $xs $middle] [lindex $ys $middle]
 }
 
 # Far sinks of rx_clk
