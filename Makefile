@@ -254,7 +254,7 @@ NETLIST_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $
 CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FINAL_DB := build/flow/final/$(TOP).odb
 
-.PHONY: scan-shift clock-report capture-window xcheck
+.PHONY: scan-shift clock-report capture-window shift-skew xcheck
 
 # Scan shift through every chain of a stitched netlist. Each case gives the delays of clk_core, clk_ctl and
 # rx_clk at their pins in ns: in step, the SoC's skew, and a sweep for the largest skew that still shifts.
@@ -296,6 +296,8 @@ xcheck: $(call content,tb/xcheck_tb.sv)
 CHECK_DB ?= $(FINAL_DB)
 CHECK_SPEF ?=
 CHECK_RUNS := $(if $(filter $(FINAL_DB),$(CHECK_DB)),runs,$(CHECKS))
+# The table of the allowed skew on the final database goes to runs/, any other to the checks' folder.
+SHIFT_SKEW_TABLE = $(if $(and $(filter $(FINAL_DB),$(CHECK_DB)),$(filter 10,$(SHIFT_SKEW))),runs,$(CHECKS))/shift_skew.txt
 
 clock-report: $(call content,scripts/clock_report.tcl scripts/clock_report.py)
 	mkdir -p $(CHECKS)/clock
@@ -316,6 +318,20 @@ capture-window: $(call content,scripts/capture_window.tcl scripts/capture_window
 		$(foreach corner,$(CHECK_CORNERS),--flops $(corner)=$(CHECKS)/capture/$(corner).tsv)
 
 # Bench and sign-off
+
+# Shift-mode timing of the chains with the scan clock skewed between the clock pins by the integration notes'
+# allowance, one session a corner.
+SHIFT_SKEW ?= 10
+
+shift-skew: $(call content,scripts/shift_skew.tcl scripts/shift_skew.py $(SDC))
+	mkdir -p $(CHECKS)/shift_skew
+	for corner in $(CHECK_CORNERS); do \
+		CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner CHECK_SKEW=$(SHIFT_SKEW) \
+			CHECK_OUT=$(CHECKS)/shift_skew/$$corner.tsv \
+			$(call pnr,scripts/shift_skew.tcl,$(CHECKS)/shift_skew/$$corner.log) || { tail -5 $(CHECKS)/shift_skew/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/shift_skew.py --skew $(SHIFT_SKEW) --table $(SHIFT_SKEW_TABLE) \
+		$(foreach corner,$(CHECK_CORNERS),--corner $(corner)=$(CHECKS)/shift_skew/$(corner).tsv)
 
 # Stimulus and expected results of the bench, and the model's self-test
 cases:
@@ -343,7 +359,7 @@ ci-bench:
 # project's own checks
 signoff: layout handoff
 	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/$(TOP)
-	$(MAKE) -k scan-shift xcheck clock-report capture-window SCAN_NETLIST=$(FINAL)/$(TOP).v \
+	$(MAKE) -k scan-shift xcheck clock-report capture-window shift-skew SCAN_NETLIST=$(FINAL)/$(TOP).v \
 		XCHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_SPEF=$(FINAL)/$(TOP).CORNER.spef
 
 .PHONY: cases model-test bench bench-quality ci ci-bench signoff

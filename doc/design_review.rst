@@ -126,7 +126,8 @@ Second review
        rx_clk 3 ns after clk_core in the SoC, a core-to-rx link loses a bit.
      - A lockup latch, clocked by the source domain, sits at every scan link between clock domains in both directions.
        The integration notes state the allowed skew between the three clock pins in shift mode.
-     - Scan stitching script and the chain check in CI; shift-mode timing in sign-off.
+     - Scan stitching script and the chain check in CI; the scan shift simulation with the pins up to 19.8 ns apart;
+       the shift-skew timing check on the routed block with the pins 10 ns apart (``runs/shift_skew.txt``).
    * - R2-3
      - medium
      - A slot disabled after its header beat was sent left its packet without tlast, and the next header on the same TID

@@ -45,7 +45,10 @@ the reset pins drive the internal resets directly. Each of the 8 chains starts a
 between clock domains in a chain has a lockup latch clocked by the source domain, in both directions, so the chains
 tolerate skew between the three clock pins. The project's scan shift simulation passes with ``clk_ctl`` 1 ns and
 ``rx_clk`` 3 ns behind ``clk_core`` and with any skew up to 19.8 ns (half the scan period) in either direction; the SoC
-must keep the skew between the three pins within 10 ns in shift mode, which leaves half of that margin.
+must keep the skew between the three pins within 10 ns in shift mode, which leaves half of that margin. The project's
+shift-skew check times the chains of the routed block with the shift constraints and ``clk_ctl``, ``rx_clk`` or both
+10 ns early or late against ``clk_core``: the scan data pins after the lockup latches keep at least 6.3 ns of setup and
+10.1 ns of hold (``runs/shift_skew.txt``), and every other scan path keeps the slack it has with the pins in step.
 
 ``scan_en`` must be set at least one scan period before the first shift edge and held through the shift, and the
 functional inputs must be held while shifting: the shift-mode constraints time them as static signals.
