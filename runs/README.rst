@@ -19,6 +19,8 @@ signoff timing3     route-3  timing sign-off     0 (latch)  0      +0.023   0   
 signoff full1       route-3  whole sign-off      0 (latch)  0      +0.039   0          0 (deck)  737,954      signoff
 signoff full2       route-3  whole sign-off      0 (latch)  0      +0.037   0          0 (deck)  739,806      signoff
 signoff b-full4     route-4  whole sign-off      0 (latch)  0      +0.027   0          0 (deck)  738,697      signoff
+cts-2 (10 trials)   63b2f5d  clock trees, route  +0.433     0      +0.097   0          0         -            cts_1
+signoff full5       63b2f5d  whole sign-off      0 (latch)  0      +0.059   0          0 (deck)  736,359      signoff
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -28,8 +30,8 @@ A setup figure of 0 (latch) is a scan lockup latch that borrows time behind a fa
 flop-to-flop path has positive slack in those runs (clk_core +0.65 ns at ss on route-1's extracted wires).
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run, which the sign-off command holds later runs to.
-``clock_report.txt`` and ``capture_window.txt`` are the project's clock and capture-window checks on the final
-database with its extracted parasitics.
+``clock_report.txt``, ``capture_window.txt`` and ``shift_skew.txt`` are the project's clock, capture-window and
+shift-skew checks on the final database of full5 (the flow of 63b2f5d) with its extracted parasitics.
 
 Frozen floorplan
 ----------------

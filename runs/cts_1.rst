@@ -56,9 +56,44 @@ A repeater now stands on the trunk where it and the bar's wire split evenly, 500
 each stage drives about 0.3 pF. The half buffers' inputs see 0.60 and 0.61 ns, and the tree arrives 0.15 ns later:
 4.35 to 4.73 ns at ss_100C_1v60 and 1.56 to 1.68 ns at ff_n40C_1v95 after routing (project clock report).
 
-The 3.5 ns insertion target is missed by about 1.2 ns after routing. The skew (0.7 ns), the SRAM window and the
-clk_ctl balance are met. A faster trunk would need an inverter trunk in place of the planned clkbuf_16 stages, or a
-clock pin nearer the middle of the die; neither was tried.
+The 3.5 ns insertion target was then missed by about 1.2 ns after routing, with the skew (0.7 ns), the SRAM window
+and the clk_ctl balance met.
+
+Inverter trunk (commit 63b2f5d)
+-------------------------------
+
+The expanded clock path to the latest register of that layout showed where the time went: 2.72 ns to the quarters'
+outputs (root 0.47, repeater 0.75, half 0.83, quarter 0.62 ns, each clkbuf_16 driving 0.2 to 0.4 pF), then about 1 ns
+of padding in front of most branches, because a few branches came out late and the rest were padded up to them. At
+ss_100C_1v60 a clkinv_16 takes 0.37 ns at 0.3 pF and a 0.3 ns input edge where a clkbuf_16 takes 0.63, and leaves a
+sharper edge. Trials, each a full run from the placement through the tree (35 s) and, where named, routing:
+
+=============================================== ================ ================== ===================================
+Trial                                           at the tree      after routing      note
+=============================================== ================ ================== ===================================
+clkbuf_16 trunk (as before)                     4.15 to 4.38     4.35 to 4.73
+clkinv_16 trunk and H, clkbuf_16 taps           3.43 to 3.64     3.56 to 3.91       latest branches: the Viterbi and
+                                                                                    three detector gates, 3.44 to 3.58
+same, leaf clusters of 40 sinks, 150 um         3.42 to 3.67     -                  no gain
+same, slew aim 0.35 or 0.5 ns, load ratio 1.2   3.42 to 3.89     -                  fewer levels, slower
+same, gate copies allowed to the tree builder   3.43 to 3.64     -                  made none
+same, gates' input nets given to the builder    9.2 to 14.5      -                  gates left unbuffered
+late branches fed from the trunk's last net     3.55 to 3.79     -                  the extra drivers' wires cost more
+clock gates at the median of their registers    3.10 to 3.40     3.47 to 3.93       routed trunk 0.3 to 0.45 ns slower
+taps split across the longer side               3.54 to 3.79     -                  one tap's group got the far SRAMs
+wide rule on met4 only (the trunk as built now) 3.10 to 3.40     2.98 to 3.47       see below
+=============================================== ================ ================== ===================================
+
+Moving each clock gate to the median of its registers took 0.24 ns off at the tree: placement had left the gates at
+one end of their registers, beside the logic of their enables, so the detector gates' trees reached 700 um across
+them in five levels. After routing, though, the trunk's inputs came 0.26 to 0.45 ns later than the placement's
+estimate, and the extraction showed why: the bar of the H (clock_trunk_0_net, 1.5 mm) had 1.57 kOhm. The router had
+jogged the bar between met3 and met4 every 14 um, once at each met4 strap of the power grid, since at twice met3's
+spacing the wire found no straight way past the grid's via stacks. With the wide rule on met4 only, the bar came to
+0.43 kOhm and the tree reached clk_core's registers at 2.98 to 3.47 ns at ss_100C_1v60 and 1.15 to 1.31 ns at
+ff_n40C_1v95, with 0.48 ns of skew, the SRAM pins 0.02 to 0.14 ns early and clk_ctl within 0.06 ns of clk_core (the
+project's clock report, ``clock_report.txt``). The insertion cap is met with 34 ps to spare; the skew grew from 0.35
+to 0.48 ns because the padding is set on the placement's estimates.
 
 rx_clk got a tree of its own from the script: a root at the pin, a short branch to the ten capture flops and 16
 leaves of at most 32 registers for the rest of the domain. The tree builder had made 6 to 7 levels there (1.83 to

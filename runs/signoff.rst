@@ -45,3 +45,19 @@ segments of at most 2 mm), fixed the two slew misses::
 Its only failures are the two pending rows that the fix made stale, now removed. Hold +0.027 ns, power 121.2 mW, IR
 drop 0.35%, DRC and LVS clean, figures within 2% of runs/signoff.csv. The repeater costs clk_core 0.15 ns of insertion
 (4.35 to 4.73 ns at ss).
+
+full5, with ``--record``, on the layout of 63b2f5d (inverter trunk, clock gates at their registers' median, the
+trunk's wide rule on met4 only; RTL 7450a2b)::
+
+  SIGNOFF OPEN crx_top (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+  fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+  PASS  slack        42 of 42 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          12 of 12 items passed
+  drop/VDD 0.34911 % (at most 3), drop/VSS 0.34311 % (at most 3)
+
+Everything but the mutants passes; the five surviving mutants are the same as in every run before, and stand in the
+pending list with the reasons. Hold slack +0.059 ns, power 121.0 mW, IR drop 0.35% on each rail, wire length 2.89 m,
+cell area 736,359 um2, no router or DRC markers. The figures were recorded to runs/signoff.csv. On the same database
+the project's checks pass: clock report (clk_core 2.98 to 3.47 ns at ss, skew 0.48 ns), capture window, and the
+shift-skew timing with the pins 10 ns apart.
