@@ -1,6 +1,9 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit ae5e805, with an empty HOME and an empty build folder, 15 cores: exit 0 in
+18 min 36 s (1,116 s), with the same results as the run on 64f86bf below; the mutants (25 of 30) stay open as listed.
+
 ``.ci/run`` in a fresh clone of commit 64f86bf, with an empty HOME and an empty build folder, 15 cores: exit 0 in
 17 min 53 s (real; 79.6 min of CPU). The bench's checks (7 threads) and the flow through placement (8 threads) ran side
 by side::
