@@ -151,3 +151,26 @@ Second review
      - The core reset request is first seen in clk_ctl. Core-backed addresses stop being accepted, any access in
        progress finishes, and only then does the internal core reset assert.
      - ``core_reset``.
+
+Found by probes
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P-1
+     - low
+     - clk_core and clk_ctl stopped while rx_clk delivers samples. The sample FIFO fills; when the clocks return the
+       core reads the held samples in consecutive cycles and the filter bank drops one or two passes; lost samples are
+       undercounted, since the count follows a toggle that clk_core does not see while it stands.
+     - None in the frozen RTL. The specification now requires the PLL clocks to run while samples arrive, and the
+       integration notes give the sequence for stopping them (``rst_rx_n`` held low across the stop). Frames after
+       the stop decoded intact in the probe.
+     - Not a bench run: a bench run of the case fails the filter bank's own assertion. The probe pll-hold
+       (``runs/pll_hold_probe.rst``) ran it once; the stop sequence with ``rst_rx_n`` was not simulated.

@@ -31,6 +31,13 @@ Clocks and resets
 rising edge, because paths between the two are timed as single core cycles. ``rx_clk`` is asynchronous and may stop;
 the block needs no clock during an rx reset.
 
+The PLL clocks must also run whenever ``rx_clk`` delivers samples. To stop them while the transceiver keeps clocking,
+hold ``rst_rx_n`` low from at least 1 us before the stop until after they run again: the sample FIFO's write side is
+then held, one rx reset is counted in ``RX_SAMPLES_LOST``, and frames in progress close with status 3. That sequence
+follows from the rx reset's behaviour in *Interface*; it was not simulated with the clocks stopped. Stopped without it,
+the FIFO fills, the filter bank receives the held samples back to back when the clocks return and drops one or two of
+its passes, and ``RX_SAMPLES_LOST`` counts only some of the samples lost (``runs/pll_hold_probe.rst``).
+
 The PLL clocks must run while ``rst_core_n`` and ``rst_ctl_n`` are low, because both resets act on clock edges. The
 core reset takes effect about three ``clk_ctl`` cycles after ``rst_core_n`` falls, once any register access to a
 core-backed address has finished. A core reset cuts a packet in flight on AXI4-Stream: ``m_axis_tvalid`` falls on a clock

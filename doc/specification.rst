@@ -63,6 +63,12 @@ the two are timed as single-cycle core paths. rx_clk is asynchronous to both. Th
 the SoC puts the scan clock on the three clock pins. Clock gates (``crx_clock_gate`` on ``sky130_fd_sc_hd__sdlclkp_1``)
 take ``scan_en`` as their test enable.
 
+The PLL clocks run whenever rx_clk delivers samples. The core reads the sample FIFO at the sample rate, and the filter
+bank is built for samples that arrive at 9.6 Msps, one every 7.8 clk_core cycles on average. If the SoC must
+stop clk_core and clk_ctl while the transceiver still clocks samples in, it holds ``rst_rx_n`` low across the stop
+(the FIFO's write side then stays empty and one rx reset is counted). A stop without it overflows the FIFO and is
+outside the block's operating conditions: see the probe in the design review.
+
 Each domain has its own active-low reset. ``rst_ctl_n`` is synchronized into clk_ctl by two flops with no asynchronous
 clear. ``rst_core_n`` is synchronized into clk_ctl first; the register block then stops accepting core-backed addresses,
 lets any core access in progress finish, and only then asserts the internal core reset, a clk_ctl flop that the core reads
