@@ -172,5 +172,6 @@ Found by probes
      - None in the frozen RTL. The specification now requires the PLL clocks to run while samples arrive, and the
        integration notes give the sequence for stopping them (``rst_rx_n`` held low across the stop). Frames after
        the stop decoded intact in the probe.
-     - Not a bench run: a bench run of the case fails the filter bank's own assertion. The probe pll-hold
-       (``runs/pll_hold_probe.rst``) ran it once; the stop sequence with ``rst_rx_n`` was not simulated.
+     - The stop sequence: ``rx_reset`` holds the PLL clocks for 5 us inside its rx reset. The unguarded stop is not a
+       bench run, since it fails the filter bank's own assertion; the probe pll-hold (``runs/pll_hold_probe.rst``)
+       ran it once.

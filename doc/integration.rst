@@ -33,8 +33,9 @@ the block needs no clock during an rx reset.
 
 The PLL clocks must also run whenever ``rx_clk`` delivers samples. To stop them while the transceiver keeps clocking,
 hold ``rst_rx_n`` low from at least 1 us before the stop until after they run again: the sample FIFO's write side is
-then held, one rx reset is counted in ``RX_SAMPLES_LOST``, and frames in progress close with status 3. That sequence
-follows from the rx reset's behaviour in *Interface*; it was not simulated with the clocks stopped. Stopped without it,
+then held, one rx reset is counted in ``RX_SAMPLES_LOST``, and frames in progress close with status 3. The bench's
+``rx_reset`` run stops them for 5 us inside an rx reset in mid-traffic and checks that nothing more is lost and that the
+frames after it decode intact. Stopped without it,
 the FIFO fills, the filter bank receives the held samples back to back when the clocks return and drops one or two of
 its passes, and ``RX_SAMPLES_LOST`` counts only some of the samples lost (``runs/pll_hold_probe.rst``).
 

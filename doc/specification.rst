@@ -352,9 +352,9 @@ Verification
 
 The reference model (Python, ``model/``) was written from this specification and *Signal processing* before the RTL. It
 is bit-exact with the RTL for the filter bank, channel FFT and bin power, and decodes the generated frames, which the RTL
-must decode to the same bytes. The top-level testbench was written from the specification by an engineer who did not write
-the RTL. Its twelve runs are named in ``design.json``, and *Design review* names the run that covers each review row.
-Beyond those rows, ``rx_align`` covers lane misalignment and a stopped rx_clk, ``registers`` the register rules,
+must decode to the same bytes. The top-level testbench was written from the specification, apart from the RTL. Its twelve runs are named in ``design.json``, and *Design review* names the run that covers each review row.
+Beyond those rows, ``rx_align`` covers lane misalignment and a stopped rx_clk, ``rx_reset`` also stops the PLL clocks
+inside its rx reset (the stop sequence of *Clocks, resets and modes*), ``registers`` the register rules,
 ``shift`` the shift mode on the RTL, and ``sensitivity`` weak and noisy frames and a stall with four packets open.
 
 Sign-off is the installed ``signoff`` command. The project's own scripts cover what it does not measure: utilization and

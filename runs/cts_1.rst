@@ -6,7 +6,7 @@ estimated from the placement, midway between the early and the late derate.
 
 The tree builder alone, from the clk_core pin at the southeast corner, built 12 levels of clkbuf_4 to clkbuf_16 and
 reached the registers at 4.21 to 4.72 ns, with 0.51 ns of skew before routing (and a warning that routing may add
-0.17 ns). That is the 3.7 to 4.4 ns that the plan expected from a corner root, so we built the planned trunk instead.
+0.17 ns). That is the 3.7 to 4.4 ns that the plan expected from a corner root, so the planned trunk was built instead.
 
 The trunk is placed by ``flow/clock_trunk.py`` from the sinks of the placement. The registers are split four ways by
 equal weight (a clock gate weighs as many registers as it drives), and each quarter four ways again, which gives a

@@ -50,3 +50,11 @@ Findings
 2. Mutant 21 changes the count (3 against 2), so a test of this case would catch it, but the same test fails the
    unmutated design on the filter bank's assertion. The case is outside the block's operating conditions and the
    mutant stays a survivor.
+
+The stop sequence in the bench
+------------------------------
+
+The bench's ``rx_reset`` run now holds the PLL clocks for 5 us inside its rx reset, 2 us after ``rst_rx_n`` fell and
+with rx_clk running. It passes on the frozen RTL: ``RX_SAMPLES_LOST`` grows by one, the open packet closes with status 3,
+and the four frames after the reset decode intact. As a bad input, the same run with the hold moved ahead of the
+reset, ending 2 us before ``rst_rx_n`` falls, failed on the filter bank's pass assertion at 1,164.9 us.
