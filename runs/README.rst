@@ -22,6 +22,7 @@ signoff b-full4     route-4  whole sign-off      0 (latch)  0      +0.027   0   
 cts-2 (10 trials)   63b2f5d  clock trees, route  +0.433     0      +0.097   0          0         -            cts_1
 signoff full5       63b2f5d  whole sign-off      0 (latch)  0      +0.059   0          0 (deck)  736,359      signoff
 probe pll-hold      b82384e  RTL bench (probe)   -          -      -        -          -         -            pll_hold_probe
+signoff full6       9585bc0  whole sign-off      0 (latch)  0      +0.059   0          0 (deck)  736,359      signoff
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed

@@ -61,3 +61,14 @@ pending list with the reasons. Hold slack +0.059 ns, power 121.0 mW, IR drop 0.3
 cell area 736,359 um2, no router or DRC markers. The figures were recorded to runs/signoff.csv. On the same database
 the project's checks pass: clock report (clk_core 2.98 to 3.47 ns at ss, skew 0.48 ns), capture window, and the
 shift-skew timing with the pins 10 ns apart.
+
+full6, with ``--record``, at commit 9585bc0 on the same layout (the flow of 63b2f5d, RTL 7450a2b), after the bench's
+``rx_reset`` run gained the PLL stop inside its rx reset::
+
+  SIGNOFF OPEN crx_top (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+  PASS  bench        17 of 17 items passed
+  PASS  gatesim      24 of 24 items passed
+  fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The same 28 checks pass and the same five mutants survive. Every recorded figure equals full5's (runs/signoff.csv is
+unchanged): hold +0.059 ns, power 121.0 mW, IR drop 0.35%, cell area 736,359 um2. The run took 47 min on 8 threads.
