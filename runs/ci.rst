@@ -1,6 +1,11 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit 1a8453a (the bench with the PLL stop in ``rx_reset``), with an empty HOME and an
+empty build folder, 15 cores: exit 0 in 17 min 41 s (1,061 s). Bench 17 of 17, coverage 3 of 3, mutants open at 25 of
+30 with the same survivors, the stitched netlist equivalent to the RTL, the early run and the floorplan and scan check
+(25,922 passed, 0 failed) as on 64f86bf below.
+
 ``.ci/run`` in a fresh clone of commit ae5e805, with an empty HOME and an empty build folder, 15 cores: exit 0 in
 18 min 36 s (1,116 s), with the same results as the run on 64f86bf below; the mutants (25 of 30) stay open as listed.
 
