@@ -2,9 +2,9 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and the
-plan. A second review of the plan, again by reading alone, added five cases (R2-1 to R2-5), and a simulation probe of the
-frozen design one more (P-1). Each row below gives the failing
-case, its severity, the fix now in the design (or the reason for none), and the bench run or flow step that shows it.
+plan. A second review of the plan, again by reading alone, added five cases (R2-1 to R2-5), and a simulation probe of
+the frozen design one more (P-1). Each row below gives the failing case, its severity, the fix now in the design (or the
+reason for none), and the bench run or flow step that shows it.
 Bench runs are named as in ``design.json`` (``+test=NAME``).
 
 First review
