@@ -1,4 +1,4 @@
-# SRAM clock pins and clk_ctl set again on the routed wires
+# Register branches, SRAM clock pins and clk_ctl set again on the routed wires
 
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set slow_scene func_ss_100C_1v60
@@ -39,25 +39,53 @@ proc eco_branches {} {
     return $branches
 }
 
+# Register branches: each tap and clock gate below the quarters, found through the delay cells in front
+# of it, with its sinks and whether it has any such cells
+proc register_branches {} {
+    set branches {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^clock_(quarter|gates)_[0-9]+$} [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL"} { set output [$inst findITerm X] }
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set padded 0
+            while {[string match clock_pad* [[$iterm getInst] getName]]} {
+                set padded 1
+                set iterm [lindex [lmap load [[[[$iterm getInst] findITerm X] getNet] getITerms] { if {[$load isInputSignal]} { set load } else continue }] 0]
+            }
+            set root [$iterm getInst]
+            set root_output [$root findITerm GCLK]
+            if {$root_output eq "NULL"} { set root_output [$root findITerm X] }
+            lappend branches [list [$root getName] [list [$root getName] [[$iterm getMTerm] getName]] \
+                [branch_sinks [$root_output getNet]] clk_core $padded]
+        }
+    }
+    return $branches
+}
+
 proc offsets {branches} {
     set core [mean_arrival [branch_sinks [[$::block findBTerm clk_core] getNet]] clk_core]
     return [lmap branch $branches { expr {[mean_arrival [lindex $branch 2] [lindex $branch 3]] - $core} }]
 }
 
-# Trials of one branch: each delay cell added, each cell for the last pad, the last pad taken out, and
-# each size of the branch's own input buffer
+# Trials of one branch: each delay cell added, each cell for the last pad, the last pad taken out, and,
+# for an SRAM or clk_ctl branch, each size of the branch's own input buffer
 set driver_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-proc eco_trials {input} {
+# Faster cells for the last delay cell, for steps smaller than a clkbuf_2
+set fast_pad_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+# A register branch starts at a tap or a clock gate, which keeps its cell: only its delay cells change.
+proc eco_trials {input {resize 1}} {
     set input [input_pin $input]
     set trials [lmap cell [dict keys $::pad_cells] { list add $cell }]
     set own [[[$input getInst] getMaster] getName]
     foreach cell $::driver_cells {
-        if {$cell ne $own} { lappend trials [list size $cell] }
+        if {$resize && $cell ne $own} { lappend trials [list size $cell] }
     }
     set chain [pad_chain $input]
     if {[llength $chain]} {
         set last [lindex $chain end]
-        foreach cell [dict keys $::pad_cells] {
+        foreach cell [concat [dict keys $::pad_cells] $::fast_pad_cells] {
             if {$cell ne [[$last getMaster] getName]} { lappend trials [list swap $cell] }
         }
         lappend trials [list remove {}]
@@ -110,10 +138,27 @@ proc eco_undo {input undo} {
     }
 }
 
+# A trial is better when it lies nearer the window, or as near and nearer the window's middle.
+proc eco_better {offset than low high} {
+    set outside [expr {max($low - $offset, $offset - $high, 0.0)}]
+    set than_outside [expr {max($low - $than, $than - $high, 0.0)}]
+    if {$outside != $than_outside} { return [expr {$outside < $than_outside}] }
+    set goal [expr {($low + $high) / 2}]
+    return [expr {abs($offset - $goal) < abs($than - $goal)}]
+}
+
 set eco_report [open $out/clock_eco.rpt w]
 foreach inst [$block getInsts] {
-    if {[string match clock_pad* [$inst getName]] || [string match clock_sram_* [$inst getName]]} {
+    if {[regexp {^clock_(pad|sram_|tap_)} [$inst getName]]} {
         unset_dont_touch [$inst getName]
+    }
+}
+# The quarters' nets feed the register branches, whose first delay cell may be taken out.
+set branch_nets {}
+foreach net [$block getNets] {
+    if {[regexp {^clock_(quarter|gates)_[0-9]+_net$} [$net getName]]} {
+        lappend branch_nets [$net getName]
+        unset_dont_touch [$net getName]
     }
 }
 
@@ -127,8 +172,23 @@ proc read_extracted {} {
 # wide trunk nets about a fifth light. Each branch is measured on the extracted wires, and where it lies
 # outside its window a delay cell is added, swapped or taken out. Estimates judge each change, since they
 # tell its effect well even where they miss the total.
+# The delay in front of the register branches was chosen on the same estimates, so that some padded
+# branches come out later than the latest branch that has none, and set the clock's insertion. A padded
+# branch is brought back to within 15 ps of that latest unpadded branch, and no more than 0.12 ns below it;
+# a branch without delay cells is left as built. The register branches come first, since the SRAM and
+# clk_ctl windows count from the mean of all registers.
 read_extracted
-set branches [eco_branches]
+set registers [register_branches]
+set register_offsets [offsets $registers]
+set floor [tcl::mathfunc::max {*}[lmap branch $registers offset $register_offsets { if {[lindex $branch 4]} continue else { set offset } }]]
+puts $eco_report [format "latest register branch without delay cells %+.3f ns from the register mean" $floor]
+set branches {}
+foreach branch $registers {
+    if {[lindex $branch 4]} {
+        lappend branches [list {*}[lrange $branch 0 3] [expr {$floor - 0.12}] [expr {$floor + 0.015}] 0]
+    }
+}
+lappend branches {*}[lmap branch [eco_branches] { list {*}$branch 1 }]
 set routed [offsets $branches]
 estimate_parasitics -placement
 set estimated [offsets $branches]
@@ -140,26 +200,26 @@ foreach inst [$block getInsts] {
 }
 set changed 0
 foreach branch $branches routed_offset $routed estimated_offset $estimated {
-    lassign $branch name input sinks clock low high
-    puts $eco_report [format "%-16s routed %+.3f ns, window %+.2f to %+.2f" $name $routed_offset $low $high]
+    lassign $branch name input sinks clock low high resize
+    puts $eco_report [format "%-16s routed %+.3f ns, window %+.3f to %+.3f" $name $routed_offset $low $high]
     if {$routed_offset >= $low && $routed_offset <= $high} continue
 
     # Each trial is judged by the change that the estimates give it, added to the routed offset. Up to two
     # changes are made, the second from where the first leaves the branch.
-    set goal [expr {($low + $high) / 2}]
     set offset $routed_offset
     for {set round 0} {$round < 2 && ($offset < $low || $offset > $high)} {incr round} {
         set best ""
         set best_offset $offset
         set best_estimate $estimated_offset
-        foreach trial [eco_trials $input] {
+        foreach trial [eco_trials $input $resize] {
             set undo [eco_apply $input $trial]
             estimate_parasitics -placement
             set core [mean_arrival [branch_sinks [[$block findBTerm clk_core] getNet]] clk_core]
             set estimate [expr {[mean_arrival $sinks $clock] - $core}]
             set foretold [expr {$offset + $estimate - $estimated_offset}]
             eco_undo $input $undo
-            if {abs($foretold - $goal) < abs($best_offset - $goal)} {
+            puts $eco_report [format "    trial %-40s foretold %+.3f ns" $trial $foretold]
+            if {[eco_better $foretold $best_offset $low $high]} {
                 set best $trial
                 set best_offset $foretold
                 set best_estimate $estimate
@@ -194,13 +254,16 @@ global_route -end_incremental
 detailed_route -output_drc $out/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
 foreach inst [$block getInsts] {
-    if {[string match clock_pad* [$inst getName]] || [string match clock_sram_* [$inst getName]]} {
+    if {[regexp {^clock_(pad|sram_|tap_)} [$inst getName]]} {
         set_dont_touch [$inst getName]
     }
 }
+foreach net $branch_nets {
+    set_dont_touch $net
+}
 
 read_extracted
-foreach branch $branches offset [offsets [eco_branches]] {
+foreach branch $branches offset [offsets $branches] {
     puts $eco_report [format "%-16s after %+.3f ns" [lindex $branch 0] $offset]
 }
 puts $eco_report "$changed branches changed, [dict size $touched] nets routed again"
