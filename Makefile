@@ -235,12 +235,18 @@ runs/$(TOP)_routed.png: $(FINAL)/$(TOP).odb $(call content,flow/image_routed.tcl
 # Hand-off views: abstract, timing models, netlist, parasitics, constraints and GDS
 handoff: $(HANDOFF)/$(TOP).lef
 
-$(HANDOFF)/$(TOP).lef: $(FINAL)/$(TOP).gds $(call content,flow/handoff.tcl $(BACKEND_COMMON) $(SDC))
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# The timing views are held to the order of their corners (slowest first), since a view that took another
+# corner's delays would hide hold misses at the top.
+$(HANDOFF)/$(TOP).lef: $(FINAL)/$(TOP).gds $(call content,flow/handoff.tcl scripts/check_views.py $(BACKEND_COMMON) $(SDC))
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	for corner in $(HANDOFF_CORNERS); do \
 		HANDOFF_CORNER=$$corner $(call pnr,flow/handoff.tcl,$(HANDOFF)/$$corner.log); \
 	done
+	python3 scripts/check_views.py $(foreach corner,$(HANDOFF_CORNERS),--view $(corner)=$(HANDOFF)/$(TOP)_$(corner).lib) \
+		| tee $(HANDOFF)/views.txt
 	HANDOFF_CORNER= $(call pnr,flow/handoff.tcl,$(HANDOFF)/abstract.log)
 	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(HANDOFF)/
 	ls -l $(HANDOFF)

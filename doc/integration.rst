@@ -10,6 +10,9 @@ Hand-off views
 ``make handoff`` builds the views into ``build/handoff/``: the GDS (merged with the SRAMs' layouts), the block's LEF,
 Liberty timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each written in a session of its own, from the
 constraints without the driving-cell lines), the final netlist, SPEF at each corner, and the SDC of each mode. The
+build then holds the three timing views to the order of their corners: every clock-to-output arc must be longest in
+the slow view and shortest in the fast one, so that a fast view carrying another corner's delays, which would hide
+hold misses at the top, stops the build (``runs/handoff_views.rst``). The
 capture-window table of the routed block (``runs/capture_window.txt``) is the per-lane capture skew report.
 
 Physical
