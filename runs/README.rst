@@ -23,6 +23,8 @@ cts-2 (10 trials)   63b2f5d  clock trees, route  +0.433     0      +0.097   0   
 signoff full5       63b2f5d  whole sign-off      0 (latch)  0      +0.059   0          0 (deck)  736,359      signoff
 probe pll-hold      b82384e  RTL bench (probe)   -          -      -        -          -         -            pll_hold_probe
 signoff full6       9585bc0  whole sign-off      0 (latch)  0      +0.059   0          0 (deck)  736,359      signoff
+cts-3               abf984c  routed clock ECO    +0.387     0      +0.061   0          0         -            cts_1
+signoff full7       abf984c  whole sign-off      0 (latch)  0      +0.056   0          0 (deck)  736,324      signoff
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -33,20 +35,21 @@ flop-to-flop path has positive slack in those runs (clk_core +0.65 ns at ss on r
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run, which the sign-off command holds later runs to.
 ``clock_report.txt``, ``capture_window.txt`` and ``shift_skew.txt`` are the project's clock, capture-window and
-shift-skew checks on the final database of full5 (the flow of 63b2f5d) with its extracted parasitics.
+shift-skew checks on the final database of full7 (the flow of abf984c) with its extracted parasitics.
+``handoff_views.rst`` records the check of the hand-off timing views.
 
 Frozen floorplan
 ----------------
 
 The floorplan of the frozen RTL (commit 7450a2b), from sign-off's placement figures of run full1:
 
-=============================== =============================
-die                             3,047.96 x 2,040.00 um, 6.218 mm2
-core                            3,027.72 x 2,018.24 um, 6.111 mm2
-standard cells (placed)         737,954 um2, 75,085 cells
-macros                          2,198,103 um2, nine SRAMs
-utilization (cells, taps, SRAMs) 49.1%
-=============================== =============================
+================================= =================================
+die                               3,047.96 x 2,040.00 um, 6.218 mm2
+core                              3,027.72 x 2,018.24 um, 6.111 mm2
+standard cells (placed)           737,954 um2, 75,085 cells
+macros                            2,198,103 um2, nine SRAMs
+utilization (cells, taps, SRAMs)  49.1%
+================================= =================================
 
 The specification's outline (3:2 at 46% starting utilization, sized from the synthesized area) is held as a goal on
 ``die_area_um2`` in the sign-off configuration from the RTL freeze on.

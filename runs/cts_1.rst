@@ -99,3 +99,42 @@ rx_clk got a tree of its own from the script: a root at the pin, a short branch 
 leaves of at most 32 registers for the rest of the domain. The tree builder had made 6 to 7 levels there (1.83 to
 1.89 ns) because a reset synchronizer and a lockup latch of the domain stood 1.2 mm east of it; these are moved next to
 the domain before the tree is built. The scripted tree reaches the domain at 1.15 to 1.20 ns with 0.05 ns of skew.
+
+Register branches trimmed on the routed wires (commit abf984c)
+--------------------------------------------------------------
+
+On the layout of 63b2f5d the latest clk_core register (3.466 ns at ss_100C_1v60) was not on the latest branch that
+the tree builder made but on a padded one: the detector clock gate of ``u_stf0`` had two clkbuf_2 in front of it,
+set at the tree on the placement's estimates, and its 280 registers arrived at 3.445 to 3.466 ns. The latest branch
+without padding (the Viterbi metric gate) reached its registers at 3.317 to 3.347 ns. Ten other padded branches also
+came out 15 to 125 ps above it.
+
+The routed-wire ECO of the route stage, which already set the SRAM pins and clk_ctl, now measures each padded tap
+and clock gate on the extracted wires and brings it to between 0.12 ns below and 15 ps above the latest unpadded
+branch, taking out or swapping the last delay cell (clkbuf_4 and clkbuf_8 are new swap choices, for steps smaller
+than a clkbuf_2). A branch without padding keeps its tree. The ECO report (``build/flow/route/clock_eco.rpt``) on
+the rebuilt layout::
+
+  latest register branch without delay cells +0.041 ns from the register mean
+  clock_tap_3      remove {}, foretold -0.080 ns
+  clock_tap_3      swap sky130_fd_sc_hd__clkbuf_4, foretold -0.056 ns
+  u_stf0.u_detect_gate.u_cell remove {}, foretold +0.022 ns
+  ...
+  13 branches changed, 10 nets routed again
+
+The project's clock report on the final database (``clock_report.txt``):
+
+============== ==================== ==================== ====================
+figure         63b2f5d              abf984c              limit
+============== ==================== ==================== ====================
+clk_core, ss   2.984 to 3.466 ns    2.984 to 3.365 ns    3.5 ns
+skew, ss       0.482 ns             0.381 ns             0.7 ns
+clk_core, ff   1.154 to 1.305 ns    1.154 to 1.298 ns    3.5 ns
+SRAM pins, ss  0.022 to 0.144 early 0.035 to 0.139 early 0 to 0.2 early
+clk_ctl, ss    -0.061 ns            -0.048 ns            0.3 ns
+============== ==================== ==================== ====================
+
+The insertion cap now has 135 ps to spare instead of 34. The price is hold: the earlier launch from the trimmed
+branches took the flow's worst clk_core hold at ff_n40C_1v95 from +0.097 to +0.061 ns (a scan link from
+``u_ddc.g_state[2]`` into ``u_ddc.operand_a1[1]``), and setup at ss from +0.433 to +0.387 ns. The earliest
+registers (tap 5's, 2.984 ns) are unchanged, since no branch is lengthened.
