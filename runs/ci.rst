@@ -1,6 +1,12 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit 5019904 (the routed-wire clock ECO and the hand-off views check), with an empty
+HOME and an empty build folder, 15 cores: exit 0 in 18 min 15 s (1,095 s). Model self-test, design 14 of 14, bench 17
+of 17, coverage 3 of 3, mutants open at 25 of 30 with the same survivors, the early run on the stitched DEF
+(exceptions, sdc, constrained, placement), the stitched netlist equivalent to the RTL and the floorplan and scan check
+(25,922 passed, 0 failed). The flow through placement is unchanged by those commits.
+
 ``.ci/run`` in a fresh clone of commit 1a8453a (the bench with the PLL stop in ``rx_reset``), with an empty HOME and an
 empty build folder, 15 cores: exit 0 in 17 min 41 s (1,061 s). Bench 17 of 17, coverage 3 of 3, mutants open at 25 of
 30 with the same survivors, the stitched netlist equivalent to the RTL, the early run and the floorplan and scan check
