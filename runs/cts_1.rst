@@ -134,7 +134,9 @@ SRAM pins, ss  0.022 to 0.144 early 0.035 to 0.139 early 0 to 0.2 early
 clk_ctl, ss    -0.061 ns            -0.048 ns            0.3 ns
 ============== ==================== ==================== ====================
 
-The insertion cap now has 135 ps to spare instead of 34. The price is hold: the earlier launch from the trimmed
+The insertion cap now has 135 ps to spare instead of 34. Of the 0.38 ns of skew that is left, 0.15 ns is tap 5, a
+branch without padding whose 180 registers arrive at 2.98 to 3.16 ns, where the next earliest register (tap 0) is at
+3.13 ns; the ECO lengthens no such branch, since moving a capture clock later needs hold repair in the same round. The price is hold: the earlier launch from the trimmed
 branches took the flow's worst clk_core hold at ff_n40C_1v95 from +0.097 to +0.061 ns (a scan link from
 ``u_ddc.g_state[2]`` into ``u_ddc.operand_a1[1]``), and setup at ss from +0.433 to +0.387 ns. The earliest
 registers (tap 5's, 2.984 ns) are unchanged, since no branch is lengthened.
