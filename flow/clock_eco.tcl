@@ -174,18 +174,23 @@ proc read_extracted {} {
 # tell its effect well even where they miss the total.
 # The delay in front of the register branches was chosen on the same estimates, so that some padded
 # branches come out later than the latest branch that has none, and set the clock's insertion. A padded
-# branch is brought back to within 15 ps of that latest unpadded branch, and no more than 0.12 ns below it;
-# a branch without delay cells is left as built. The register branches come first, since the SRAM and
+# branch is brought back to within 15 ps of that latest unpadded branch, and no more than 0.12 ns below it.
+# An unpadded branch that arrives earlier than that window gets a delay cell where the shortest one still
+# leaves it no later than the floor. Later, it would raise the insertion and take setup slack from the
+# paths that it launches. The registers of such branches keep over 0.15 ns of hold at ff, which the added
+# delay (about 0.07 ns there) leaves positive. The register branches come first, since the SRAM and
 # clk_ctl windows count from the mean of all registers.
 read_extracted
 set registers [register_branches]
 set register_offsets [offsets $registers]
 set floor [tcl::mathfunc::max {*}[lmap branch $registers offset $register_offsets { if {[lindex $branch 4]} continue else { set offset } }]]
 puts $eco_report [format "latest register branch without delay cells %+.3f ns from the register mean" $floor]
+set low [expr {$floor - 0.12}]
+set shortest_pad [tcl::mathfunc::min {*}[dict values $pad_cells]]
 set branches {}
-foreach branch $registers {
-    if {[lindex $branch 4]} {
-        lappend branches [list {*}[lrange $branch 0 3] [expr {$floor - 0.12}] [expr {$floor + 0.015}] 0]
+foreach branch $registers offset $register_offsets {
+    if {[lindex $branch 4] || ($offset < $low && $offset + $shortest_pad <= $floor)} {
+        lappend branches [list {*}[lrange $branch 0 3] $low [expr {$floor + 0.015}] 0]
     }
 }
 lappend branches {*}[lmap branch [eco_branches] { list {*}$branch 1 }]
@@ -201,12 +206,18 @@ foreach inst [$block getInsts] {
 set changed 0
 foreach branch $branches routed_offset $routed estimated_offset $estimated {
     lassign $branch name input sinks clock low high resize
-    puts $eco_report [format "%-16s routed %+.3f ns, window %+.3f to %+.3f" $name $routed_offset $low $high]
-    if {$routed_offset >= $low && $routed_offset <= $high} continue
 
-    # Each trial is judged by the change that the estimates give it, added to the routed offset. Up to two
-    # changes are made, the second from where the first leaves the branch.
-    set offset $routed_offset
+    # A branch below one already changed (an SRAM pin behind a padded tap) starts from the estimated shift.
+    set core [mean_arrival [branch_sinks [[$block findBTerm clk_core] getNet]] clk_core]
+    set estimate [expr {[mean_arrival $sinks $clock] - $core}]
+    set offset [expr {$routed_offset + $estimate - $estimated_offset}]
+    set estimated_offset $estimate
+    puts $eco_report [format "%-16s routed %+.3f ns, now %+.3f ns, window %+.3f to %+.3f" $name $routed_offset \
+        $offset $low $high]
+    if {$offset >= $low && $offset <= $high} continue
+
+    # Each trial is judged by the change that the estimates give it, added to the offset. Up to two changes
+    # are made, the second from where the first leaves the branch.
     for {set round 0} {$round < 2 && ($offset < $low || $offset > $high)} {incr round} {
         set best ""
         set best_offset $offset
