@@ -48,9 +48,9 @@ First review
      - No clock muxes. Registers, frame output and AXI pins sit in the northeast. A designed trunk and H-tree with a
        2.7 ns stage budget, and a short clk_ctl tree delayed to match.
      - The clock script on the routed database: insertion and skew per clock at ss and ff, macro pins included. On
-       the database of sign-off run full7, clk_core reaches its sinks at 2.98 to 3.37 ns at ss with a trunk of
-       inverters and the late padded branches trimmed on the routed wires (the planned clkbuf_16 trunk gave 4.35 to
-       4.73 ns).
+       the database of sign-off run full8, clk_core reaches its sinks at 3.09 to 3.37 ns at ss with a trunk of
+       inverters, the late padded branches trimmed and an early tap padded on the routed wires (the planned
+       clkbuf_16 trunk gave 4.35 to 4.73 ns).
    * - DR-5
      - medium
      - SRAM clock pins 0.3 to 0.6 ns early plus the register spread broke the 0.7 ns skew cap, and the half-cycle read

@@ -136,7 +136,48 @@ clk_ctl, ss    -0.061 ns            -0.048 ns            0.3 ns
 
 The insertion cap now has 135 ps to spare instead of 34. Of the 0.38 ns of skew that is left, 0.15 ns is tap 5, a
 branch without padding whose 180 registers arrive at 2.98 to 3.16 ns, where the next earliest register (tap 0) is at
-3.13 ns; the ECO lengthens no such branch, since moving a capture clock later needs hold repair in the same round. The price is hold: the earlier launch from the trimmed
-branches took the flow's worst clk_core hold at ff_n40C_1v95 from +0.097 to +0.061 ns (a scan link from
-``u_ddc.g_state[2]`` into ``u_ddc.operand_a1[1]``), and setup at ss from +0.433 to +0.387 ns. The earliest
-registers (tap 5's, 2.984 ns) are unchanged, since no branch is lengthened.
+3.13 ns. The ECO of that commit lengthened no branch (the next section pads this one). The price of the trim is hold:
+the earlier launch from the trimmed branches took the flow's worst clk_core hold at ff_n40C_1v95 from +0.097 to +0.061
+ns (a scan link from ``u_ddc.g_state[2]`` into ``u_ddc.operand_a1[1]``), and setup at ss from +0.433 to +0.387 ns. The
+earliest registers (tap 5's, 2.984 ns) were unchanged.
+
+An early branch without padding (commit 5ea2b51)
+------------------------------------------------
+
+After the trim, tap 5 set the earliest clk_core arrivals. It has no delay cells, and its 180 registers arrived at
+2.984 to 3.160 ns at ss_100C_1v60, 0.21 ns below the register mean. On full7's database those registers kept
++0.18 ns of hold at ff_n40C_1v95 (worst endpoint ``u_vit.restore_ready_index[3]``), and the paths they launch kept
++2.62 ns of setup at ss. A clkbuf_2 in front of the tap (about 0.19 ns at ss and 0.07 ns at ff) leaves both
+positive, so no hold repair is needed.
+
+The ECO now adds a delay cell in front of an unpadded branch that lies below the trim window, provided the shortest
+cell leaves it no later than the latest unpadded branch. A first trial padded tap 0 (-0.14 ns) as well. A clkbuf_2
+there overshot that branch, and two faults showed. Setup at ss fell from +0.387 to +0.314 ns on a filter-bank path
+that tap 0 launches. The two filter-bank SRAM clock pins hang below tap 0, and they came out 0.06 and 0.07 ns late
+against the register mean, because the ECO had judged every branch from its offset measured before any change. The
+rule above now leaves tap 0 as built, and each branch starts from its estimated offset after the changes above it.
+
+The ECO report on the rebuilt layout::
+
+  latest register branch without delay cells +0.041 ns from the register mean
+  clock_tap_5      routed -0.212 ns, now -0.203 ns, window -0.079 to +0.056
+  clock_tap_5      add sky130_fd_sc_hd__clkbuf_2, foretold -0.002 ns
+  clock_tap_5      after +0.001 ns
+  15 branches changed, 15 nets routed again
+
+The project's clock report on the final database with the flow's parasitics (``clock_report.txt``):
+
+============== ==================== ==================== ====================
+figure         abf984c              5ea2b51              limit
+============== ==================== ==================== ====================
+clk_core, ss   2.984 to 3.365 ns    3.087 to 3.365 ns    3.5 ns
+skew, ss       0.381 ns             0.279 ns             0.7 ns
+clk_core, ff   1.154 to 1.298 ns    1.169 to 1.298 ns    3.5 ns
+skew, ff       0.144 ns             0.129 ns             0.7 ns
+SRAM pins, ss  0.035 to 0.139 early 0.044 to 0.139 early 0 to 0.2 early
+clk_ctl, ss    -0.048 ns            -0.051 ns            0.3 ns
+============== ==================== ==================== ====================
+
+The earliest sink is now a scan lockup latch on tap 0 (``scan_lockup_0_0``, 3.087 ns). Over flip-flops alone the
+spread is 3.134 to 3.365 ns (0.231 ns), the early end being tap 0's registers. The flow's worst clk_core setup at ss
+went from +0.387 to +0.394 ns and its worst hold at ff from +0.061 to +0.063 ns.

@@ -7,7 +7,7 @@ top. ``scripts/check_views.py`` then holds the views to the order of their corne
 every output pin, the fastest entry of its table must be longest at ss_100C_1v60, shorter at tt_025C_1v80 and
 shortest at ff_n40C_1v95. A missing arc, a view without arcs or a table that can't be read fails the build.
 
-On the views of the layout of commit abf984c (``build/handoff/views.txt``)::
+On the views of the layout of commit 5ea2b51 (``build/handoff/views.txt``, the same figures as on abf984c)::
 
   ss_100C_1v60     368 clock-to-output tables from build/handoff/crx_top_ss_100C_1v60.lib
   tt_025C_1v80     368 clock-to-output tables from build/handoff/crx_top_tt_025C_1v80.lib

@@ -1,14 +1,14 @@
 name,figure,value
 crx_top,bench_symbol_cycles,2367
-crx_top,cell_area_um2,736324
+crx_top,cell_area_um2,736319
 crx_top,core_area_um2,6.11067e+06
 crx_top,die_area_um2,6.21784e+06
 crx_top,excepted_endpoints,28616
 crx_top,exceptions,18
-crx_top,hold_slack_ns,0.055835
+crx_top,hold_slack_ns,0.058778
 crx_top,max_delays_ns,13.333
 crx_top,period_ns,13.333
-crx_top,power_mw,120.989
+crx_top,power_mw,120.988
 crx_top,setup_slack_ns,0
 crx_top,synth_cells,67480
 crx_top,timed_endpoints,60577

@@ -89,3 +89,20 @@ The same 28 checks pass and the same five mutants survive. Against full6: hold +
 2.89 m, no router or DRC markers; the figures were recorded to runs/signoff.csv. On the same database the project's
 checks pass: clock report (clk_core 2.98 to 3.37 ns at ss, skew 0.38 ns), capture window, shift-skew timing with the
 pins 10 ns apart, scan shift through all eight chains and the four-state reset check. The run took 46 min on 8 threads.
+
+full8, with ``--record``, at commit 5ea2b51 on the layout that its flow builds (the routed-wire clock ECO also pads
+the early unpadded tap 5; RTL 7450a2b)::
+
+  SIGNOFF OPEN crx_top (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          12 of 12 items passed
+  drop/VDD 0.34906 % (at most 3), drop/VSS 0.34311 % (at most 3)
+  fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The same 28 checks pass and the same five mutants survive. Against full7: hold +0.059 ns (was +0.056), power
+121.0 mW, IR drop 0.35% on each rail, cell area 736,319 um2, wire length 2.89 m, no router or DRC markers. The
+figures were recorded to runs/signoff.csv. On the same database the project's checks pass: clock report (clk_core
+3.09 to 3.37 ns at ss, skew 0.28 ns), capture window, shift-skew timing with the pins 10 ns apart, scan shift through
+all eight chains and the four-state reset check. The run took 47 min on 8 threads.
