@@ -26,7 +26,7 @@ First review
        limit at any decoder size.
      - The figure ends at the decoder's last add-compare-select step for the symbol. Traceback latency is stated
        separately and is flushed by each frame's tail bits.
-     - ``workload`` prints ``FIGURE symbol_cycles``; goal ``bench_symbol_cycles`` at most 9,000.
+     - ``workload`` prints ``FIGURE symbol_cycles``, held by the goal ``bench_symbol_cycles`` to at most 9,000.
    * - DR-2
      - high
      - Four frames in flight share one AXI4-Stream. Without a channel tag the first tlast closed a packet holding words
@@ -56,7 +56,7 @@ First review
      - SRAM clock pins 0.3 to 0.6 ns early plus the register spread broke the 0.7 ns skew cap, and the half-cycle read
        did not need the early clock.
      - SRAM taps at most 0.2 ns early. Skew is measured over all sinks and 0.7 ns of skew is booked in each stage.
-     - Clock script skew figure with macro pins; SRAM read paths in the sign-off timing report.
+     - Clock script skew figure with macro pins, and the SRAM read paths in the sign-off timing report.
    * - DR-6
      - medium
      - The south macro row, its gaps and the corner keep-out filled the core width to 10 um. pfb bank0 flush at the west
@@ -64,7 +64,7 @@ First review
        taps.
      - Row macros 25 um off the core edge with tapped rows behind, a 60 um channel west of pfb bank0, and a 350 um corner
        keep-out.
-     - ``scripts/check_floorplan.py`` in CI; the routed database with no opens and no router violations.
+     - ``scripts/check_floorplan.py`` in CI, and the routed database with no opens and no router violations.
    * - DR-7
      - medium
      - While the core was in reset, AXI4-Lite accepted a command write with OKAY and the core lost it, and statistics
@@ -96,7 +96,7 @@ First review
      - The rx chain's scan output at the southeast corner was about 3.9 mm from its last flop at the west edge, with
        falling-edge flops at its end.
      - Chains start and end on clk_core flops. rx and control flops are spliced in with lockup latches.
-     - Scan shift simulation through every chain of the routed netlist; shift-mode timing in sign-off.
+     - Scan shift simulation through every chain of the routed netlist, and shift-mode timing in sign-off.
 
 One finding was not taken. The reviewers read the locked ``cells = 74000`` as twice the required 37,000 cells. It is
 a ceiling set at twice the estimate on purpose, because synthesis settings alone move the count by half. The planned size
@@ -130,8 +130,8 @@ Second review
        rx_clk 3 ns after clk_core in the SoC, a core-to-rx link loses a bit.
      - A lockup latch, clocked by the source domain, sits at every scan link between clock domains in both directions.
        The integration notes state the allowed skew between the three clock pins in shift mode.
-     - Scan stitching script and the chain check in CI; the scan shift simulation with the pins up to 19.8 ns apart;
-       the shift-skew timing check on the routed block with the pins 10 ns apart (``runs/shift_skew.txt``).
+     - Scan stitching script and the chain check in CI. The scan shift simulation with the pins up to 19.8 ns apart,
+       and the shift-skew timing check on the routed block with the pins 10 ns apart (``runs/shift_skew.txt``).
    * - R2-3
      - medium
      - A slot disabled after its header beat was sent left its packet without tlast, and the next header on the same TID
@@ -168,12 +168,12 @@ Found by probes
      - Covered by
    * - P-1
      - low
-     - clk_core and clk_ctl stopped while rx_clk delivers samples. The sample FIFO fills; when the clocks return the
-       core reads the held samples in consecutive cycles and the filter bank drops one or two passes; lost samples are
+     - clk_core and clk_ctl stopped while rx_clk delivers samples. The sample FIFO fills. When the clocks return, the
+       core reads the held samples in consecutive cycles and the filter bank drops one or two passes. Lost samples are
        undercounted, since the count follows a toggle that clk_core does not see while it stands.
      - None in the frozen RTL. The specification now requires the PLL clocks to run while samples arrive, and the
        integration notes give the sequence for stopping them (``rst_rx_n`` held low across the stop). Frames after
        the stop decoded intact in the probe.
      - The stop sequence: ``rx_reset`` holds the PLL clocks for 5 us inside its rx reset. The unguarded stop is not a
-       bench run, since it fails the filter bank's own assertion; the probe pll-hold (``runs/pll_hold_probe.rst``)
+       bench run, since it fails the filter bank's own assertion. The probe pll-hold (``runs/pll_hold_probe.rst``)
        ran it once.

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for the SoC team that places ``crx_top`` at the top level. Ports, registers and the packet format are in
-*Interface*; the plan, floorplan and clocking are in *Specification*.
+*Interface*, and the plan, floorplan and clocking in *Specification*.
 
 Hand-off views
 --------------
@@ -20,8 +20,8 @@ Physical
 
 The block is a 3:2 rectangle whose size follows the synthesized area (see the run records for the figures of each
 run). Signals use met1 to met4 only, so the top level may route met5 over the block away from the block's own met5
-straps. The supply pins are the met5 strap ends on the west and east edges; the top-level grid
-must join them there. The SRAMs use ``vccd1`` and ``vssd1``, tied to the block's VDD and VSS inside the block.
+straps. The supply pins are the met5 strap ends on the west and east edges, where the top-level
+grid must join them. The SRAMs use ``vccd1`` and ``vssd1``, tied to the block's VDD and VSS inside the block.
 
 The rx pins sit at the middle of the west edge, 10 um apart with ``rx_clk`` in the centre, facing the pad ring. AXI4-Stream,
 AXI4-Lite and ``irq`` are on the north edge, east part. Clocks, resets, test and scan pins are at the southeast corner,
@@ -31,8 +31,8 @@ Clocks and resets
 -----------------
 
 ``clk_ctl`` must be exactly half of ``clk_core`` from the same PLL, with its rising edges on every other ``clk_core``
-rising edge, because paths between the two are timed as single core cycles. ``rx_clk`` is asynchronous and may stop;
-the block needs no clock during an rx reset.
+rising edge, because paths between the two are timed as single core cycles. ``rx_clk`` is asynchronous and may stop.
+The block needs no clock during an rx reset.
 
 The PLL clocks must also run whenever ``rx_clk`` delivers samples. To stop them while the transceiver keeps clocking,
 hold ``rst_rx_n`` low from at least 1 us before the stop until after they run again: the sample FIFO's write side is
@@ -55,7 +55,7 @@ In shift mode (``test_mode`` 1) the SoC puts the tester's 40 ns clock on ``clk_c
 the reset pins drive the internal resets directly. Each of the 8 chains starts and ends on ``clk_core`` flops. Every link
 between clock domains in a chain has a lockup latch clocked by the source domain, in both directions, so the chains
 tolerate skew between the three clock pins. The project's scan shift simulation passes with ``clk_ctl`` 1 ns and
-``rx_clk`` 3 ns behind ``clk_core`` and with any skew up to 19.8 ns (half the scan period) in either direction; the SoC
+``rx_clk`` 3 ns behind ``clk_core`` and with any skew up to 19.8 ns (half the scan period) in either direction. The SoC
 must keep the skew between the three pins within 10 ns in shift mode, which leaves half of that margin. The project's
 shift-skew check times the chains of the routed block with the shift constraints and ``clk_ctl``, ``rx_clk`` or both
 10 ns early or late against ``clk_core``: the scan data pins after the lockup latches keep at least 6.3 ns of setup and
@@ -68,6 +68,6 @@ Timing at the boundary
 ----------------------
 
 Port budgets are those of the specification: AXI ports have 45% of their clock's period outside the block, measured from
-the block's mean clock arrival; rx lanes are valid 2.5 ns either side of each rx_clk edge at the pins; scan ports have 40%
-of the scan period. Inputs are assumed driven by ``sky130_fd_sc_hd__buf_4`` and outputs loaded with 20 fF. Every port has
-a buffer inside the block.
+the block's mean clock arrival. The rx lanes are valid 2.5 ns either side of each rx_clk edge at the pins, and the scan
+ports have 40% of the scan period. Inputs are assumed driven by ``sky130_fd_sc_hd__buf_4`` and outputs loaded with
+20 fF. Every port has a buffer inside the block.

@@ -540,8 +540,8 @@ Addresses are byte addresses. ``s`` is a slot (0 to 3) and ``k`` a bin (0 to 7).
      - 0
      - sample FIFO overflows plus rx resets seen by the core. An rx reset counts when the core sees
        it begin, so one that is already under way when the core reset ends is not counted. The FIFO
-       can overflow only if clk_core stops while samples arrive, which the clocking rules exclude;
-       samples lost while clk_core stands are then undercounted.
+       can overflow only if clk_core stops while samples arrive, which the clocking rules exclude.
+       Samples lost while clk_core stands are then undercounted.
 
 Any other address in the 4 KB window is unmapped. A read of an unmapped address returns 0 with
 SLVERR, and a write to one is ignored with SLVERR. Writes to read-only registers are ignored with

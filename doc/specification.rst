@@ -70,7 +70,7 @@ stop clk_core and clk_ctl while the transceiver still clocks samples in, it hold
 outside the block's operating conditions: see the probe in the design review.
 
 Each domain has its own active-low reset. ``rst_ctl_n`` is synchronized into clk_ctl by two flops with no asynchronous
-clear. ``rst_core_n`` is synchronized into clk_ctl first; the register block then stops accepting core-backed addresses,
+clear. ``rst_core_n`` is synchronized into clk_ctl first. The register block then stops accepting core-backed addresses,
 lets any core access in progress finish, and only then asserts the internal core reset, a clk_ctl flop that the core reads
 as a timed path. So no core flop and no port changes between edges, and no core access is accepted once the core is in
 reset. ``rst_rx_n`` asserts asynchronously, since rx_clk may be stopped, and releases through a two-flop synchronizer.
@@ -105,7 +105,7 @@ the three with it low, most significant nibble first. A new sample starts on eve
    * - filter bank
      - crx_pfb
      - 8 branches, decimation 4 (2x oversampled), 96-tap prototype, 12 taps a branch, 16-bit coefficients.
-       One block every 31.25 cycles; two blocks share each delay-line read; 4 MAC lanes
+       One block every 31.25 cycles, two blocks to each delay-line read, 4 MAC lanes
    * - channel FFT
      - crx_chan_fft
      - 8-point radix-2 single-delay-feedback FFT with per-stage scaling, as the pipelined FFT of the
@@ -113,7 +113,7 @@ the three with it low, most significant nibble first. A new sample starts on eve
    * - bin power
      - crx_bin_power
      - 48-bit power of each bin over the programmed period, latched for readout, as the subband statistics of the
-       same description (section 5.5.3); clear-channel flags of the four slots
+       same description (section 5.5.3), and the clear-channel flags of the four slots
    * - channel converter
      - crx_ddc
      - four slots, each picking a bin, an NCO mixer for carrier offset and a cubic Farrow resampler from 2.4 to
@@ -225,7 +225,7 @@ low.
      - 0
    * - u_vit/u_surv_ram0, u_surv_ram1
      - 32 x 512
-     - decisions of states 0 to 31 and 32 to 63, one word a step; saved metrics and survivor tails per slot
+     - decisions of states 0 to 31 and 32 to 63, one word a step, and the saved metrics and survivor tails of each slot
      - 0
 
 The 32 x 256 macro is the smallest 32-bit macro of the kit, so the filter delay line leaves most of its banks unused.
@@ -291,7 +291,7 @@ clk_core enters at the southeast corner and must reach every register and all ni
 corner, with at most 0.7 ns of skew over all sinks, macro clock pins included. The flow builds a trunk on met3 and met4
 (met4 at double width and spacing) from the corner to the middle band and an H-tree along it, and lets the tree builder
 cluster the leaves below its taps, with the clock gates as tap drivers where a unit is gated. The plan's trunk was of
-``clkbuf_16``; at this die size (the synthesized area, not the planned 37,000 cells) that trunk reached the registers at
+``clkbuf_16``. At this die size (the synthesized area, not the planned 37,000 cells) that trunk reached the registers at
 4.2 to 4.7 ns, so the trunk and H stages are ``clkinv_16``, in an even number on every path, with ``clkbuf_16`` taps, and
 each clock gate stands at the median of its registers (the clock-tree record in the runs folder gives the trials).
 
@@ -310,6 +310,12 @@ each clock gate stands at the median of its registers (the clock-tree record in 
      - 0.5 ns
    * - total, against the 3.5 ns cap
      - 2.7 ns
+
+Delay cells in front of the taps, clock gates and SRAM clock buffers balance the branches on the placement's
+estimates. After detailed routing the route stage measures every branch on the extracted wires and sets its delay
+cells again. A padded register branch is brought to between 0.12 ns below and 15 ps above the latest branch without
+delay cells. A branch without delay cells that arrives earlier than that gets one, unless even the shortest cell would
+make it later than that latest branch. The SRAM pins and clk_ctl are then set to their own windows.
 
 SRAM clock pins hang on taps up to 0.2 ns earlier than the register mean, never later. clk_ctl drives only the
 northeast corner, about 1.9 mm from its pin, and delay at its root brings its mean arrival within 0.3 ns of clk_core's,
