@@ -30,9 +30,9 @@ signoff full8       5ea2b51  whole sign-off      0 (latch)  0      +0.059   0   
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
-as they stood after route-3 (9fea83a); route-3 and the sign-off runs full1 and full2 are on that flow.
+as they stood after route-3 (9fea83a). Route-3 and the sign-off runs full1 and full2 are on that flow.
 
-A setup figure of 0 (latch) is a scan lockup latch that borrows time behind a falling-edge rx capture flop; every
+A setup figure of 0 (latch) is a scan lockup latch that borrows time behind a falling-edge rx capture flop. Every
 flop-to-flop path has positive slack in those runs (clk_core +0.65 ns at ss on route-1's extracted wires).
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run, which the sign-off command holds later runs to.

@@ -13,10 +13,10 @@ empty build folder, 15 cores: exit 0 in 17 min 41 s (1,061 s). Bench 17 of 17, c
 (25,922 passed, 0 failed) as on 64f86bf below.
 
 ``.ci/run`` in a fresh clone of commit ae5e805, with an empty HOME and an empty build folder, 15 cores: exit 0 in
-18 min 36 s (1,116 s), with the same results as the run on 64f86bf below; the mutants (25 of 30) stay open as listed.
+18 min 36 s (1,116 s), with the same results as the run on 64f86bf below. The mutants (25 of 30) stay open as listed.
 
 ``.ci/run`` in a fresh clone of commit 64f86bf, with an empty HOME and an empty build folder, 15 cores: exit 0 in
-17 min 53 s (real; 79.6 min of CPU). The bench's checks (7 threads) and the flow through placement (8 threads) ran side
+17 min 53 s (real, with 79.6 min of CPU). The bench's checks (7 threads) and the flow through placement (8 threads) ran side
 by side::
 
   PASS test_coding, test_channel_fft, test_filter_bank, test_frames, test_slope   (model self-test)
@@ -31,7 +31,7 @@ by side::
   equivalence of the stitched netlist with the RTL: EQUIVALENT (scan_en held at 0)
   floorplan and scan check: utilization 48.7%; 25922 passed, 0 failed
 
-The lock check compares the project's copy of the locked limits with the originals, which a clone does not have; it
+The lock check compares the project's copy of the locked limits with the originals, which a clone does not have. It
 passed in the working checkout (full2).
 
 Two earlier attempts failed: the first on the flow's own constraint check, which did not yet expect the static

@@ -92,12 +92,12 @@ jogged the bar between met3 and met4 every 14 um, once at each met4 strap of the
 spacing the wire found no straight way past the grid's via stacks. With the wide rule on met4 only, the bar came to
 0.43 kOhm and the tree reached clk_core's registers at 2.98 to 3.47 ns at ss_100C_1v60 and 1.15 to 1.31 ns at
 ff_n40C_1v95, with 0.48 ns of skew, the SRAM pins 0.02 to 0.14 ns early and clk_ctl within 0.06 ns of clk_core (the
-project's clock report, ``clock_report.txt``). The insertion cap is met with 34 ps to spare; the skew grew from 0.35
+project's clock report, ``clock_report.txt``). The insertion cap is met with 34 ps to spare. The skew grew from 0.35
 to 0.48 ns because the padding is set on the placement's estimates.
 
 rx_clk got a tree of its own from the script: a root at the pin, a short branch to the ten capture flops and 16
 leaves of at most 32 registers for the rest of the domain. The tree builder had made 6 to 7 levels there (1.83 to
-1.89 ns) because a reset synchronizer and a lockup latch of the domain stood 1.2 mm east of it; these are moved next to
+1.89 ns) because a reset synchronizer and a lockup latch of the domain stood 1.2 mm east of it. These are moved next to
 the domain before the tree is built. The scripted tree reaches the domain at 1.15 to 1.20 ns with 0.05 ns of skew.
 
 Register branches trimmed on the routed wires (commit abf984c)

@@ -24,5 +24,5 @@ Bad inputs, each seen to fail: the slow view given as the fast one (every arc fa
 
 and the fast view cut off at 300,000 characters (``group cell_rise (template_38) is not closed``, exit 1).
 
-The check compares clock-to-output delays only; setup and hold arcs of the inputs, and the views' capacitances, are
+The check compares clock-to-output delays only. Setup and hold arcs of the inputs, and the views' capacitances, are
 not compared between corners.

@@ -28,8 +28,8 @@ build                       result
 =========================== ===================================================================================
 RTL, assertions on          the filter bank's pass assertion fails at 7.12 us, as the first hold ends
 RTL, assertions off         each hold: 24 samples started on the lanes, 10 writes refused, 2 counted in
-                            ``RX_SAMPLES_LOST``; 15 pass requests met a pending one over the eight holds (1 or 2
-                            each); no output clash. All three frames of the case then decoded equal to the model,
+                            ``RX_SAMPLES_LOST``. 15 pass requests met a pending one over the eight holds (1 or 2
+                            each), with no output clash. All three frames of the case then decoded equal to the model,
                             and a 20 us rx_clk stop inside a frame lost nothing
 mutant netlist, no mutant   2 counted a hold, frames as above
 mutant netlist, mutant 21   3 counted a hold
@@ -45,7 +45,7 @@ Findings
    core then reads the held samples in consecutive cycles, and the filter bank drops one or two passes (its output for
    those blocks is not defined), then runs on. ``RX_SAMPLES_LOST`` follows the lost samples through a toggle, so while
    clk_core stands it counts only their parity: 2 counted where 10 were lost. The specification and the integration
-   notes now state the rule and the sequence for stopping the clocks (``rst_rx_n`` held low across the stop); the RTL
+   notes now state the rule and the sequence for stopping the clocks (``rst_rx_n`` held low across the stop). The RTL
    is unchanged. This is listed as a weakness in the design review (P-1).
 2. Mutant 21 changes the count (3 against 2), so a test of this case would catch it, but the same test fails the
    unmutated design on the filter bank's assertion. The case is outside the block's operating conditions and the

@@ -5,7 +5,7 @@ Two whole runs of the sign-off command on the routed block of the frozen RTL (74
 in 9fea83a.
 
 full1 started while the back end was still writing its final database, so its LVS read a cell list that no longer
-matched the GDS and stopped with an error; its other layout checks read the same files as full2 and agree with it. It
+matched the GDS and stopped with an error. Its other layout checks read the same files as full2 and agree with it. It
 also failed structure (the eight scan lockup latches and the two ignored byte-offset bits of each AXI4-Lite address were
 not listed) and crossings (the crossings between clk_core and clk_ctl, which are related clocks, and the FIFO and reset
 crossings were not listed). The configuration now lists them.
@@ -24,7 +24,7 @@ whose third product, the pin ANDed with the clk_ctl side of the mux, is the cons
 test_mode is 0 it never changes the output, but static analysis with test_mode held at 0 still finds a path from the pin
 through it into 1,494 clk_core flops. The RTL sends the pin only to its clk_ctl synchronizer in that mode, and the
 equivalence checks prove the netlist equal to the RTL, so the crossing is listed with that reason (scheme other, not
-verified by the sign-off command). Instantiating the bypass mux as a kept cell would remove the term; it was not done
+verified by the sign-off command). Instantiating the bypass mux as a kept cell would remove the term. It was not done
 before this landing because it needs a new synthesis and layout.
 
 The two slew misses are the inputs of the trunk's centre buffers, which the root drives over 2.6 mm of double-width
@@ -47,7 +47,7 @@ drop 0.35%, DRC and LVS clean, figures within 2% of runs/signoff.csv. The repeat
 (4.35 to 4.73 ns at ss).
 
 full5, with ``--record``, on the layout of 63b2f5d (inverter trunk, clock gates at their registers' median, the
-trunk's wide rule on met4 only; RTL 7450a2b)::
+trunk's wide rule on met4 only, RTL 7450a2b)::
 
   SIGNOFF OPEN crx_top (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
@@ -56,7 +56,7 @@ trunk's wide rule on met4 only; RTL 7450a2b)::
   PASS  lvs          12 of 12 items passed
   drop/VDD 0.34911 % (at most 3), drop/VSS 0.34311 % (at most 3)
 
-Everything but the mutants passes; the five surviving mutants are the same as in every run before, and stand in the
+Everything but the mutants passes. The five surviving mutants are the same as in every run before, and stand in the
 pending list with the reasons. Hold slack +0.059 ns, power 121.0 mW, IR drop 0.35% on each rail, wire length 2.89 m,
 cell area 736,359 um2, no router or DRC markers. The figures were recorded to runs/signoff.csv. On the same database
 the project's checks pass: clock report (clk_core 2.98 to 3.47 ns at ss, skew 0.48 ns), capture window, and the
@@ -74,7 +74,7 @@ The same 28 checks pass and the same five mutants survive. Every recorded figure
 unchanged): hold +0.059 ns, power 121.0 mW, IR drop 0.35%, cell area 736,359 um2. The run took 47 min on 8 threads.
 
 full7, with ``--record``, at commit abf984c on the layout that its flow builds (the routed-wire clock ECO now also
-trims the padded register branches; RTL 7450a2b)::
+trims the padded register branches, RTL 7450a2b)::
 
   SIGNOFF OPEN crx_top (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
   PASS  slack        42 of 42 items passed
@@ -86,12 +86,12 @@ trims the padded register branches; RTL 7450a2b)::
 
 The same 28 checks pass and the same five mutants survive. Against full6: hold +0.056 ns (was +0.059), power
 121.0 mW, IR drop 0.35% on each rail, cell area 736,324 um2 (35 um2 less, the delay cells taken out), wire length
-2.89 m, no router or DRC markers; the figures were recorded to runs/signoff.csv. On the same database the project's
+2.89 m, no router or DRC markers. The figures were recorded to runs/signoff.csv. On the same database the project's
 checks pass: clock report (clk_core 2.98 to 3.37 ns at ss, skew 0.38 ns), capture window, shift-skew timing with the
 pins 10 ns apart, scan shift through all eight chains and the four-state reset check. The run took 46 min on 8 threads.
 
 full8, with ``--record``, at commit 5ea2b51 on the layout that its flow builds (the routed-wire clock ECO also pads
-the early unpadded tap 5; RTL 7450a2b)::
+the early unpadded tap 5, RTL 7450a2b)::
 
   SIGNOFF OPEN crx_top (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
   PASS  slack        42 of 42 items passed

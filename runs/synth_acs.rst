@@ -19,4 +19,4 @@ decoder (7,400) and the channel FFT (4,400).
 
 The size stays open against the plan. The locked ceiling (1.5 times 74,000 cells) is met, and the floorplan is sized
 from the synthesized area, so the core grew from the planned 2,916 x 1,944 um to 3,028 x 2,018 um. Cutting the
-detectors' word widths is the largest saving left, at some cost in detection margin; it was not tried.
+detectors' word widths is the largest saving left, at some cost in detection margin. It was not tried.
