@@ -1,6 +1,12 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit 3178aa8 (the routed-wire ECO that pads tap 5, sign-off full8 recorded), with
+an empty HOME and an empty build folder, 15 cores: exit 0 in 17 min 43 s (1,063 s). Model self-test, design 14 of
+14, bench 17 of 17, coverage 3 of 3, mutants open at 25 of 30 with the same survivors, the early run on the
+stitched DEF (exceptions, sdc, constrained, placement), the stitched netlist equivalent to the RTL and the
+floorplan and scan check (25,922 passed, 0 failed). The flow through placement is unchanged by those commits.
+
 ``.ci/run`` in a fresh clone of commit 5019904 (the routed-wire clock ECO and the hand-off views check), with an empty
 HOME and an empty build folder, 15 cores: exit 0 in 18 min 15 s (1,095 s). Model self-test, design 14 of 14, bench 17
 of 17, coverage 3 of 3, mutants open at 25 of 30 with the same survivors, the early run on the stitched DEF
