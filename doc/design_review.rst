@@ -2,9 +2,9 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and the
-plan. A second review of the plan, again by reading alone, added five cases (R2-1 to R2-5), and a simulation probe of
-the frozen design one more (P-1). Each row below gives the failing case, its severity, the fix now in the design (or the
-reason for none), and the bench run or flow step that shows it.
+plan. A second review of the plan, again by reading alone, added five cases (R2-1 to R2-5), a simulation probe of the
+frozen design one more (P-1), and reading the surviving mutants another (M-1). Each row below gives the failing case,
+its severity, the fix now in the design (or the reason for none), and the bench run or flow step that shows it.
 Bench runs are named as in ``design.json`` (``+test=NAME``).
 
 First review
@@ -177,3 +177,24 @@ Found by probes
      - The stop sequence: ``rx_reset`` holds the PLL clocks for 5 us inside its rx reset. The unguarded stop is not a
        bench run, since it fails the filter bank's own assertion. The probe pll-hold (``runs/pll_hold_probe.rst``)
        ran it once.
+
+Found from surviving mutants
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M-1
+     - low
+     - A detector's first sample after arming is scaled with the gain that its previous search left, because the
+       arming edge reloads the gain and takes that sample at once. The sample weighs once in the 64-sample power
+       average and can change the first gain decision. Later decisions correct the gain, and every bench run passes
+       with it, but its effect on the detection time was not measured.
+     - None in the frozen RTL. The specification fixes detection only to within 8 samples.
+     - None. Mutant 10 of the sign-off draw (the gain left uncleared by the core reset) survives on this case.
