@@ -27,6 +27,7 @@ cts-3               abf984c  routed clock ECO    +0.387     0      +0.061   0   
 signoff full7       abf984c  whole sign-off      0 (latch)  0      +0.056   0          0 (deck)  736,324      signoff
 cts-4               5ea2b51  routed clock ECO    +0.394     0      +0.063   0          0         -            cts_1
 signoff full8       5ea2b51  whole sign-off      0 (latch)  0      +0.059   0          0 (deck)  736,319      signoff
+release-1           9293537  clean make signoff  0 (latch)  0      +0.059   0          0 (deck)  736,319      release_1
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -36,9 +37,10 @@ A setup figure of 0 (latch) is a scan lockup latch that borrows time behind a fa
 flop-to-flop path has positive slack in those runs (clk_core +0.65 ns at ss on route-1's extracted wires).
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run, which the sign-off command holds later runs to.
-``clock_report.txt``, ``capture_window.txt`` and ``shift_skew.txt`` are the project's clock, capture-window and
-shift-skew checks on the final database of full8 (the flow of 5ea2b51) with its extracted parasitics.
-``handoff_views.rst`` records the check of the hand-off timing views.
+``clock_report.txt``, ``capture_window.txt`` and ``shift_skew.txt`` are the project's clock, capture-window and shift-
+skew checks on the final database of full8 (the flow of 5ea2b51) with its extracted parasitics. ``handoff_views.rst``
+records the check of the hand-off timing views. ``release_1.rst`` records ``make signoff`` from a clean checkout,
+which reproduced full8.
 
 Frozen floorplan
 ----------------
