@@ -192,9 +192,12 @@ Found from surviving mutants
      - Covered by
    * - M-1
      - low
-     - A detector's first sample after arming is scaled with the gain that its previous search left, because the
-       arming edge reloads the gain and takes that sample at once. The sample weighs once in the 64-sample power
-       average and can change the first gain decision. Later decisions correct the gain, and every bench run passes
-       with it, but its effect on the detection time was not measured.
+     - A detector's sample that arrives in its arming cycle is scaled with the gain that the previous search left,
+       because the arming edge reloads the gain and takes that sample at once. The sample weighs once in the
+       64-sample power average and can change the first gain decision, which later decisions correct. It happens
+       only where a slot is armed again while its samples are in flight (a header that fails its check, an abort in
+       the header or payload, or an enable soon after a disable). The probe arm-gain found none of the bench's 102
+       armings with a sample, and the effect on the detection time was not measured.
      - None in the frozen RTL. The specification fixes detection only to within 8 samples.
-     - None. Mutant 10 of the sign-off draw (the gain left uncleared by the core reset) survives on this case.
+     - None. Mutant 10 of the sign-off draw (the gain left uncleared by the core reset) led to this case. It
+       survives because the first arming after a core reset never meets a sample.
