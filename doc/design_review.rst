@@ -197,7 +197,9 @@ Found from surviving mutants
        64-sample power average and can change the first gain decision, which later decisions correct. It happens
        only where a slot is armed again while its samples are in flight (a header that fails its check, an abort in
        the header or payload, or an enable soon after a disable). The probe arm-gain found none of the bench's 102
-       armings with a sample, and the effect on the detection time was not measured.
+       armings with a sample. Sweeping the time of an abort command over 100 clk_ctl cycles put a sample into 2
+       armings, with the gain one step off, and the next frame was found at the same cycle with the same estimates
+       as with the start gain. Larger gain differences, and an STF that starts at the arming, were not produced.
      - None in the frozen RTL. The specification fixes detection only to within 8 samples.
      - None. Mutant 10 of the sign-off draw (the gain left uncleared by the core reset) led to this case. It
        survives because the first arming after a core reset never meets a sample.

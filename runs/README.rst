@@ -29,6 +29,7 @@ cts-4               5ea2b51  routed clock ECO    +0.394     0      +0.063   0   
 signoff full8       5ea2b51  whole sign-off      0 (latch)  0      +0.059   0          0 (deck)  736,319      signoff
 release-1           9293537  clean make signoff  0 (latch)  0      +0.059   0          0 (deck)  736,319      release_1
 probe arm-gain      89c14a8  RTL bench (probe)   -          -      -        -          -         -            arm_gain_probe
+probe arm-gain-2    88043d1  RTL bench (probe)   -          -      -        -          -         -            arm_gain_probe
 mutants pat12       e10fdb3  mutants, patience   -          -      -        -          -         -            mutant_proofs
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 

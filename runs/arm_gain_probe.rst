@@ -29,4 +29,27 @@ cycles after it. A second copy that scales the arming cycle's sample with the st
 same cycles with the same offsets and frequency estimates in all twelve runs, as expected with no such sample.
 
 The bench's header failures and its disable and re-enable did not put a sample into an arming cycle, and no run
-aims at that cycle, so the case of M-1 was not produced and its effect on detection was not measured.
+aims at that cycle, so the twelve runs did not produce the case of M-1.
+
+Abort sweep (probe arm-gain-2)
+------------------------------
+
+The same two scratch copies (at commit 88043d1, RTL 7450a2b) took one more change in their bench: the ``disable``
+run waits a number of clk_ctl cycles, given as a plusarg, before it writes the abort command to its second slot
+(u_stf2 in this case). Its 100 delays of 0 to 99 cycles move the arming in steps of two clk_core cycles over 200
+cycles, in which the slot's samples reach its detector 8 to 61 cycles apart. Each copy ran all 100; nothing of them
+was committed.
+
+================================ ==========================================================
+Runs                             200, every one ending in BENCH PASS
+Sample in u_stf2's arming cycle  2 of 100 delays (77 and 81), previous search's gain 5, start gain 4
+Next frame on that slot          found at the same cycle (167,455 and 167,448), with the same LTF offset
+                                 (1) and frequency estimate (-542), by both copies
+Other delays                     both copies found every frame at the same cycle with the same estimates
+================================ ==========================================================
+
+So a sample scaled one 6 dB step off in the arming cycle changed neither the detection time nor the estimates of
+the next frame in this case. The sweep produced only that one gain difference. A larger one (a previous search
+that ended far from the start gain) and a frame whose STF begins at the arming were not produced, so the effect in
+those cases was not measured.
+
