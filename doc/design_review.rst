@@ -199,7 +199,8 @@ Found from surviving mutants
        the header or payload, or an enable soon after a disable). The probe arm-gain found none of the bench's 102
        armings with a sample. Sweeping the time of an abort command over 100 clk_ctl cycles put a sample into 2
        armings, with the gain one step off, and the next frame was found at the same cycle with the same estimates
-       as with the start gain. Larger gain differences, and an STF that starts at the arming, were not produced.
+       as with the start gain, also where that sample took the extreme gains 0 and 8. An STF that starts at the
+       arming was not produced.
      - None in the frozen RTL. The specification fixes detection only to within 8 samples.
      - None. Mutant 10 of the sign-off draw (the gain left uncleared by the core reset) led to this case. It
        survives because the first arming after a core reset never meets a sample.

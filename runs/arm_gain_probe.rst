@@ -49,7 +49,9 @@ Other delays                     both copies found every frame at the same cycle
 ================================ ==========================================================
 
 So a sample scaled one 6 dB step off in the arming cycle changed neither the detection time nor the estimates of
-the next frame in this case. The sweep produced only that one gain difference. A larger one (a previous search
-that ended far from the start gain) and a frame whose STF begins at the arming were not produced, so the effect in
-those cases was not measured.
+the next frame in this case. The sweep produced only that one gain difference, so two more copies scaled the arming
+cycle's sample with the extreme gains instead, 0 and 8, and ran delays 77 and 81: both found the next frame at the
+same cycles with the same offset and frequency estimate, and ended in BENCH PASS. In this case the next frame was found
+about 56,900 cycles after the arming. A frame whose STF begins at the arming was not produced, so the effect there
+was not measured.
 
