@@ -31,6 +31,7 @@ release-1           9293537  clean make signoff  0 (latch)  0      +0.059   0   
 probe arm-gain      89c14a8  RTL bench (probe)   -          -      -        -          -         -            arm_gain_probe
 probe arm-gain-2    88043d1  RTL bench (probe)   -          -      -        -          -         -            arm_gain_probe
 mutants pat12       e10fdb3  mutants, patience   -          -      -        -          -         -            mutant_proofs
+probe survivors     96534cf  RTL bench (probe)   -          -      -        -          -         -            control_survivors
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
