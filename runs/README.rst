@@ -32,6 +32,7 @@ probe arm-gain      89c14a8  RTL bench (probe)   -          -      -        -   
 probe arm-gain-2    88043d1  RTL bench (probe)   -          -      -        -          -         -            arm_gain_probe
 mutants pat12       e10fdb3  mutants, patience   -          -      -        -          -         -            mutant_proofs
 probe survivors     96534cf  RTL bench (probe)   -          -      -        -          -         -            control_survivors
+probe proof-9       1f8b033  module proof        -          -      -        -          -         -            mutant_proofs
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed

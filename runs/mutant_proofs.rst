@@ -20,3 +20,15 @@ The same mutants were drawn and the same five survived (8, 9, 10, 18, 21). Each 
 20 s of CPU time as in full8, and the logs of the proofs for 9, 10 and 18 end without a verdict in both runs.
 ``patience`` does not lengthen these proofs, so the configuration keeps 3. Survivor 18 stays in ``signoff/pending``
 with this finding in its reason.
+
+Module-level proof of survivor 9 (probe proof-9)
+------------------------------------------------
+
+Survivor 9 inverts ``sample`` in the condition ``sample && running`` of slot 3, in the logic of that slot's symbol
+index alone. A scratch copy of the symbol buffer (commit 1f8b033, RTL 7450a2b) gives the index its own register
+process with that change, as the command's mutant list describes it, and leaves every other register as it is. Yosys
+matched the registers of the design's symbol buffer and of the copy by name, with the two banks as black boxes, and
+proved every matched signal equal (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_status -assert``): 762 of 762
+proved, in under a second. The same script on a second copy whose slot 3 counts its index one position early ends
+with 13 unproven signals and fails, so the script does catch a change of the index. The copies and the script were
+not committed. The proof stands for the mutant as transcribed, not for the command's own netlist of it.
