@@ -1,6 +1,11 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit 1f8b033 (records and pending reasons only since the release run), with an
+empty HOME and an empty build folder, 15 cores: exit 0 in 17 min 23 s (1,043 s). Model self-test, design 14 of 14,
+bench 17 of 17, coverage 3 of 3, mutants open at 25 of 30 with the same survivors, the early run on the stitched DEF,
+the stitched netlist equivalent to the RTL and the floorplan and scan check (25,922 passed, 0 failed).
+
 ``.ci/run`` in a fresh clone of commit 7d6fbc8 (documents and pending reasons only since the release run), with an
 empty HOME and an empty build folder, 15 cores: exit 0 in 18 min 6 s (1,086 s). Model self-test, design 14 of 14,
 bench 17 of 17, coverage 3 of 3, mutants open at 25 of 30 with the same survivors, the early run on the stitched DEF
