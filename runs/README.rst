@@ -33,6 +33,7 @@ probe arm-gain-2    88043d1  RTL bench (probe)   -          -      -        -   
 mutants pat12       e10fdb3  mutants, patience   -          -      -        -          -         -            mutant_proofs
 probe survivors     96534cf  RTL bench (probe)   -          -      -        -          -         -            control_survivors
 probe proof-9       1f8b033  module proof        -          -      -        -          -         -            mutant_proofs
+release-2           ab115b8  clean make signoff  0 (latch)  0      +0.059   0          0 (deck)  736,319      release_2
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -44,8 +45,8 @@ flop-to-flop path has positive slack in those runs (clk_core +0.65 ns at ss on r
 ``signoff.csv`` holds the figures of the last recorded sign-off run, which the sign-off command holds later runs to.
 ``clock_report.txt``, ``capture_window.txt`` and ``shift_skew.txt`` are the project's clock, capture-window and shift-
 skew checks on the final database of full8 (the flow of 5ea2b51) with its extracted parasitics. ``handoff_views.rst``
-records the check of the hand-off timing views. ``release_1.rst`` records ``make signoff`` from a clean checkout,
-which reproduced full8.
+records the check of the hand-off timing views. ``release_1.rst`` and ``release_2.rst`` record ``make signoff``
+from a clean checkout, which reproduced full8.
 
 Frozen floorplan
 ----------------
