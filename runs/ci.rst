@@ -1,6 +1,13 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit d8dc58b (records only since 1f8b033), with an empty HOME and an empty build
+folder, 15 cores: exit 0 in 17 min 34 s (1,054 s). Model self-test, design 14 of 14, bench 17 of 17, coverage 3 of
+3, mutants open at 25 of 30 with the same survivors (8, 9, 10, 18, 21; control draw 16 of 20), the early run on the
+stitched DEF (exceptions, sdc, constrained, placement), the stitched netlist equivalent to the RTL and the floorplan
+and scan check (25,922 passed, 0 failed). In the working checkout the lock check passed on the same day, with the
+locked limits unchanged, and the tool versions matched ``tools/README.rst``.
+
 ``.ci/run`` in a fresh clone of commit 1f8b033 (records and pending reasons only since the release run), with an
 empty HOME and an empty build folder, 15 cores: exit 0 in 17 min 23 s (1,043 s). Model self-test, design 14 of 14,
 bench 17 of 17, coverage 3 of 3, mutants open at 25 of 30 with the same survivors, the early run on the stitched DEF,
