@@ -608,6 +608,10 @@ Where two requests meet on one address or resource in the same cycle, the outcom
      - The owed closing beat keeps status 2.
    * - Abort or disable of a slot whose header beat has not entered the FIFO yet
      - No beat is sent for that frame.
+   * - A slot enabled again on the ``clk_core`` edge at which the search that its disable ended would have found a
+       frame
+     - The enable starts a new search. The ended search's detection is not taken: no header is decoded for that
+       frame, no beat is sent and no counter steps.
    * - Several slots disabled in one cycle (``rst_ctl_n``)
      - Each slot with an open packet gets its closing beat, lower slots first.
    * - A data beat, owed closing beats and headers due in the same ``clk_core`` cycle

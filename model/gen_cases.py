@@ -136,7 +136,7 @@ CASES = [
     ("ctl_reset", 3.0, case_traffic(range(4), mcs_choice=(2, 3), lengths=(10, 16), stagger=500)),
     ("rx_align", 2.8, case_traffic([0, 2], mcs_choice=(2, 3), lengths=(10, 14))),
     ("tready", 4.0, case_traffic(range(4), mcs_choice=(3,), lengths=(20, 36), stagger=1700)),
-    ("disable", 3.4, case_traffic([1, 2], mcs_choice=(3,), lengths=(10, 14), stagger=1500)),
+    ("disable", 3.4, case_traffic([1, 2, 3], mcs_choice=(3,), lengths=(10, 14), stagger=1500)),
     ("binpower", 64 * 4 * 40 / MILLISECOND, case_binpower),
     ("registers", 3.0, case_traffic([0, 3], mcs_choice=(3,), lengths=(10, 12), stagger=2000,
                                     hcs_error=True, limit=1)),
