@@ -36,6 +36,7 @@ probe proof-9       1f8b033  module proof        -          -      -        -   
 release-2           ab115b8  clean make signoff  0 (latch)  0      +0.059   0          0 (deck)  736,319      release_2
 probe p18           bb64b16  RTL bench (probe)   -          -      -        -          -         -            mutant_proofs
 bench18             c3c52cc  bench, mutants      -          -      -        -          -         -            mutant_proofs
+signoff full9       c3c52cc  whole sign-off      0 (latch)  0      +0.059   0          0 (deck)  736,319      signoff
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed

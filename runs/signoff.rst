@@ -106,3 +106,27 @@ The same 28 checks pass and the same five mutants survive. Against full7: hold +
 figures were recorded to runs/signoff.csv. On the same database the project's checks pass: clock report (clk_core
 3.09 to 3.37 ns at ss, skew 0.28 ns), capture window, shift-skew timing with the pins 10 ns apart, scan shift through
 all eight chains and the four-state reset check. The run took 47 min on 8 threads.
+
+full9, ``make signoff`` in the working checkout at commit c3c52cc (the bench's ``disable`` run cuts slot 3's search
+and enables the slot on the edge where its detection would complete; layout, flow and RTL as full8, so every stage
+before the sign-off run was found up to date)::
+
+  SIGNOFF PASS crx_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  bench        17 of 17 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+        all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+        control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+  PASS  slack        42 of 42 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          12 of 12 items passed
+  PASS  record       16 of 16 items passed
+  drop/VDD 0.34906 % (at most 3), drop/VSS 0.34311 % (at most 3)
+
+Every check passes. Mutant 18 is caught by the ``disable`` run; 8, 9, 10 and 21 survive, with their reasons in
+``runs/mutant_proofs.rst``. The recorded figures equal full8's (the record check compared all 16, and
+runs/signoff.csv is unchanged): hold +0.059 ns, power 121.0 mW, IR drop 0.35% on each rail, cell area 736,319 um2,
+wire length 2.89 m, coverage 98.6% of lines and 97.6% of branches. The project's checks that ``make signoff`` runs
+after it pass on the same database and wrote the same tables: scan shift through all eight chains of the routed
+netlist, the four-state reset check on the RTL and the routed netlist, the clock report, the capture window and the
+shift-skew timing. The whole target took 46 min 30 s on 8 threads.
