@@ -1,6 +1,12 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit fb4313b (the bench's ``disable`` run with the cut search, and the records of
+full9), with an empty HOME and an empty build folder, 15 cores: exit 0 in 10 min 43 s (643 s). Model self-test,
+design 14 of 14, bench 17 of 17, coverage 3 of 3, mutants passed (26 of 30 over all modules, 16 of 20 in control
+logic), the early run on the stitched DEF (exceptions, sdc, constrained, placement), the stitched netlist equivalent
+to the RTL and the floorplan and scan check (25,922 passed, 0 failed).
+
 ``.ci/run`` in a fresh clone of commit d8dc58b (records only since 1f8b033), with an empty HOME and an empty build
 folder, 15 cores: exit 0 in 17 min 34 s (1,054 s). Model self-test, design 14 of 14, bench 17 of 17, coverage 3 of
 3, mutants open at 25 of 30 with the same survivors (8, 9, 10, 18, 21; control draw 16 of 20), the early run on the
