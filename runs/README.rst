@@ -37,6 +37,7 @@ release-2           ab115b8  clean make signoff  0 (latch)  0      +0.059   0   
 probe p18           bb64b16  RTL bench (probe)   -          -      -        -          -         -            mutant_proofs
 bench18             c3c52cc  bench, mutants      -          -      -        -          -         -            mutant_proofs
 signoff full9       c3c52cc  whole sign-off      0 (latch)  0      +0.059   0          0 (deck)  736,319      signoff
+release-3           573ee5f  clean make signoff  0 (latch)  0      +0.059   0          0 (deck)  736,319      release_3
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -49,7 +50,7 @@ flop-to-flop path has positive slack in those runs (clk_core +0.65 ns at ss on r
 ``clock_report.txt``, ``capture_window.txt`` and ``shift_skew.txt`` are the project's clock, capture-window and shift-
 skew checks on the final database of full8 (the flow of 5ea2b51) with its extracted parasitics. ``handoff_views.rst``
 records the check of the hand-off timing views. ``release_1.rst`` and ``release_2.rst`` record ``make signoff``
-from a clean checkout, which reproduced full8.
+from a clean checkout, which reproduced full8, and ``release_3.rst`` the same on commit 573ee5f, which reproduced full9.
 
 Frozen floorplan
 ----------------
