@@ -119,9 +119,3 @@ reason = "lockup latches of the scan chains, one at each link between clock doma
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are word-addressed; the byte offset within a word is ignored, as the interface specification says"
-
-# The specification's outline, added at the RTL freeze: the 3:2 die sized from the synthesized area at 46% starting
-# utilization, 3,047.96 x 2,040.00 um for the frozen RTL
-[[goal]]
-figure = "die_area_um2"
-max = 6220000
