@@ -15,6 +15,11 @@ VIEW_TOOL := openroad
 synthesize = SYNTH_OUT=$(1) SYNTH_FILES="$(2)" ACS_COUNT=$(3) SYNTH_THREADS=$(THREADS) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(4) 2>&1
 
+# The same with the module borders kept, for the cells of each unit
+# $(call synthesize_units,OUT,FILES,ACS_COUNT,LOG)
+synthesize_units = SYNTH_OUT=$(1) SYNTH_FILES="$(2)" ACS_COUNT=$(3) SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_TOOL) tools/synth_units.tcl > $(4) 2>&1
+
 # $(call pnr,SCRIPT,LOG)
 pnr = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
 
