@@ -19,7 +19,8 @@ $(STAMPS)/%.sha256: % FORCE
 .PHONY: FORCE
 
 TOP := crx_top
-# ACS_COUNT 8 comes nearest the planned 37,000 cells (8: 66,540, 16: 67,738, 32: 68,940 at the first synthesis)
+# ACS_COUNT 8 comes nearest the requirements' estimate of 37,000 cells (8: 67,480, 16: 68,259, 32: 69,356 at the
+# first synthesis)
 ACS_COUNT ?= 8
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -44,7 +45,7 @@ PLACE := build/flow/place
 CHECK := build/flow/check
 EQ := build/flow/eq
 
-.PHONY: all flow synth acs-trials floorplan scan gplace stitch place image checks early equivalence check-floorplan ci-flow clean-flow
+.PHONY: all flow synth acs-trials unit-sizes floorplan scan gplace stitch place image checks early equivalence check-floorplan ci-flow clean-flow
 
 all: flow
 
@@ -77,6 +78,15 @@ acs-trials: $(VIEWS)/.done
 			build/flow/acs/$$count/area.json >> build/flow/acs/cells.tsv; \
 	done
 	column -t build/flow/acs/cells.tsv
+
+# Cells of each unit, from a synthesis that keeps the module borders
+UNITS := build/flow/units
+
+unit-sizes: $(SYNTH)/$(TOP).v $(call content,tools/synth_units.tcl scripts/unit_sizes.py)
+	rm -rf $(UNITS)
+	mkdir -p $(UNITS)
+	$(call synthesize_units,$(UNITS),$(RTL_FILES),$(ACS_COUNT),$(UNITS)/synth.log)
+	python3 scripts/unit_sizes.py --netlist $(UNITS)/$(TOP).v --flat $(SYNTH)/area.json --table runs/unit_sizes.txt
 
 # Floorplan
 floorplan: $(FLOORPLAN)/$(TOP).odb
