@@ -99,9 +99,10 @@ First review
      - Scan shift simulation through every chain of the routed netlist, and shift-mode timing in sign-off.
 
 One finding was not taken. The reviewers read the locked ``cells = 74000`` as twice the required 37,000 cells. It is
-a ceiling set at twice the estimate on purpose, because synthesis settings alone move the count by half. The planned size
-stays 37,000, the floorplan is sized from the synthesized area, and ACS_COUNT is chosen to come nearest 37,000 cells, as
-the run records show.
+a ceiling set at twice the estimate on purpose, because synthesis settings alone move the count by half. The floorplan
+is sized from the synthesized area, and ACS_COUNT was chosen to come nearest 37,000 cells, as the run records show. The
+planned size was then corrected to the first synthesis's 67,480 cells, with the cells of each unit (*Specification*,
+Sizing).
 
 Second review
 -------------

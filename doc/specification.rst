@@ -4,7 +4,8 @@ Ibadan-CRX specification
 Ibadan-CRX is the four-channel MR-OFDM receiver of the field-area-network collector SoC. It takes 9.6 Msps complex
 baseband from an external transceiver over a DDR source-synchronous interface, splits it into eight 1.2 MHz channels,
 follows up to four chosen channels at once and hands decoded frames to the SoC on AXI4-Stream. It is one flat sky130hd
-block, ``crx_top``, with nine SRAM macros, about 37,000 cells, a 75 MHz core clock and two other functional clocks.
+block, ``crx_top``, with nine SRAM macros, 67,480 cells at ACS_COUNT 8 (the requirements estimated about 37,000, see
+Sizing), a 75 MHz core clock and two other functional clocks.
 
 The air interface is IEEE 802.15.4g MR-OFDM option 1: a 128-point FFT at 1.3333 Msps, 10.4167 kHz tone spacing, 120 us
 symbols of 32 prefix and 128 data samples, 96 data and 8 pilot tones, and MCS0 to MCS3. All four use the rate 1/2 code
@@ -235,9 +236,13 @@ The macros take 2.198 mm\ :sup:`2`: three 32 x 256 (479.78 x 397.5 um), five 32 
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle whose core holds the synthesized cell area plus the macro area at 46% utilization. With
-about 0.41 mm\ :sup:`2` of cells that gives (0.41 + 2.198) / 0.46 = 5.67 mm\ :sup:`2`, a core near 2,916 x 1,944 um.
-The flow computes the outline from the synthesized area at every run. The data run west to east along the south edge, up
+The outline is a 3:2 rectangle whose core holds the synthesized cell area plus the macro area at 46% utilization. The
+first synthesis at ACS_COUNT 8 gives 0.613 mm\ :sup:`2` of cells, so the core needs (0.613 + 2.198) / 0.46 =
+6.11 mm\ :sup:`2`. At 3:2 and rounded to whole rows and sites that is 3,027.72 x 2,018.24 um, and with the core 10 um
+inside the die edge the die is 3,047.96 x 2,040.00 um: 6.218 mm\ :sup:`2` with an aspect of 1.494, inside the
+outline goals of at most 6.22 mm\ :sup:`2` and an aspect of 1.48 to 1.52. The requirements' estimate of about 37,000
+cells (about 0.41 mm\ :sup:`2`) would have given a core near 2,916 x 1,944 um. The flow computes the outline from the
+synthesized area at every run, so the figures below follow the measured core. The data run west to east along the south edge, up
 through an island in the east half, west along the north row, and out at the northeast.
 
 ::
@@ -272,9 +277,9 @@ through an island in the east half, west along the north row, and out at the nor
 Row macros stand 25 um off the core edge, so the strip behind them has tapped rows for the port 1 tie cells (rows under
 14 um get no taps), and pfb bank0 keeps a 60 um channel to the west edge for its side pins. Top edges sit 0.8 to 1.5 um
 above a multiple of 6.9 um, which routed cleanly in earlier sky130 blocks. The southeast corner stays free of macros for
-2,916 - 2,566 = 350 um, so the clock and test pins land in standard-cell rows, and the northeast 2,916 - 2,002 = 914 um of
-the north row holds the frame output, the registers and their pins. The middle band between the rows is
-1,944 - 2 x 25 - 416.54 - 446.46 = 1,031 um tall.
+3,028 - 2,567 = 461 um (at least 350 um), so the clock and test pins land in standard-cell rows, and the northeast
+3,028 - 2,002 = 1,026 um of the north row holds the frame output, the registers and their pins. The middle band between
+the rows is 2,018 - 2 x 25 - 416.54 - 446.46 = 1,105 um tall.
 
 The rx pins sit at the middle of the west edge with rx_clk in the centre and 10 um between pins. The capture flops stand
 within 60 um of their pins, so the five data paths and the clock branch are short and alike.
@@ -349,9 +354,97 @@ domain trees are joined by the scan clock, so paths between domains are either h
 Sizing
 ------
 
-ACS_COUNT is the area lever. After the first synthesis the cells are counted and ACS_COUNT is set, within 8, 16 and 32,
-to come nearest 37,000 cells. Every value meets the throughput limit with the budgets above. The counts of each value
-tried are in the run records.
+The planned size is the first synthesis's count, 67,480 cells at ACS_COUNT 8 (0.613 mm\ :sup:`2`, 11,917 of them flops
+and latches). The requirements estimated about 37,000 cells. ACS_COUNT is the area lever they name: after the first
+synthesis ACS_COUNT was set, within 8, 16 and 32, to come nearest that estimate, and every value meets the throughput
+limit with the budgets above. The first synthesis counted 67,480 cells at 8, 68,259 at 16 and 69,356 at 32, so
+ACS_COUNT is 8 and the lever moves the size by under 3%. The frozen RTL synthesizes to the same 67,480 cells, since
+the RTL did not change between the first synthesis and the freeze but for the ACS_COUNT default.
+
+The requirements give the estimate for the block as a whole, with no split by unit. The cells of each unit come from a
+synthesis that keeps the module borders and optimizes across them, so that its total equals the flat count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops and latches
+     - Share
+   * - equalizer
+     - 8,947
+     - 1,024
+     - 13.3%
+   * - filter bank
+     - 7,908
+     - 1,066
+     - 11.7%
+   * - decoder
+     - 7,096
+     - 1,519
+     - 10.5%
+   * - channel converter
+     - 4,488
+     - 1,040
+     - 6.7%
+   * - frame output
+     - 4,369
+     - 1,067
+     - 6.5%
+   * - channel FFT
+     - 4,332
+     - 572
+     - 6.4%
+   * - detectors, four
+     - 16,383
+     - 2,284
+     - 24.3%
+   * - bin power
+     - 3,193
+     - 894
+     - 4.7%
+   * - FFT engine
+     - 3,021
+     - 497
+     - 4.5%
+   * - registers
+     - 2,699
+     - 549
+     - 4.0%
+   * - sample FIFO, capture, rx reset
+     - 1,459
+     - 552
+     - 2.2%
+   * - symbol buffer
+     - 1,277
+     - 441
+     - 1.9%
+   * - scheduler
+     - 1,237
+     - 239
+     - 1.8%
+   * - demapper
+     - 752
+     - 199
+     - 1.1%
+   * - top level (port buffers, ties)
+     - 319
+     - 0
+     - 0.5%
+   * - total
+     - 67,480
+     - 11,917
+     - 100%
+
+Four groups alone exceed the estimate's total between them: the four detectors (16,383), the equalizer (8,947), the
+filter bank (7,908) and the decoder (7,096) come to 40,334 cells. The detectors are four full copies, each with its
+own multiplier, CORDIC and 64-sample correlation and power sums, because each slot searches on its own. The equalizer
+multiplies every data tone by conj(H) and turns it back by the common phase plus the slope times the tone, and tracks
+both from the pilots. The filter bank has four complex-by-real MAC lanes and its table of 48 16-bit coefficients (mirrored for the
+96 taps) in logic. The decoder keeps its 64 path metrics in flops, as the one-cycle add-compare-select loop needs. The
+frame output holds its 16-beat output FIFO in flops (2,357 cells). Nothing was padded to reach a size, and nothing was
+cut to come nearer the estimate. Cutting the detectors' word widths would be the largest saving left, at some cost in
+detection margin, and was not tried.
 
 Verification
 ------------

@@ -20,3 +20,9 @@ decoder (7,400) and the channel FFT (4,400).
 The size stays open against the plan. The locked ceiling (1.5 times 74,000 cells) is met, and the floorplan is sized
 from the synthesized area, so the core grew from the planned 2,916 x 1,944 um to 3,028 x 2,018 um. Cutting the
 detectors' word widths is the largest saving left, at some cost in detection margin. It was not tried.
+
+Later: the planned size was corrected to this count, 67,480 cells at ACS_COUNT 8, which the frozen RTL of 7450a2b also
+synthesizes to. The group figures above were rounded and kept with no generator. ``make unit-sizes`` now gives the
+cells of each unit from a synthesis that keeps the module borders and whose total equals the flat count
+(``runs/unit_sizes.txt``): the four detectors have 16,383 cells together, the equalizer 8,947, the filter bank 7,908,
+the decoder 7,096 and the channel FFT 4,332.
