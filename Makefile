@@ -242,14 +242,17 @@ runs/$(TOP)_routed.png: $(FINAL)/$(TOP).odb $(call content,flow/image_routed.tcl
 		--out $(ROUTE)/congestion.ppm
 	$(call shrink,$(ROUTE)/congestion.ppm,runs/$(TOP)_congestion.png)
 
-# Hand-off views: abstract, timing models, netlist, parasitics, constraints and GDS
-handoff: $(HANDOFF)/$(TOP).lef
+# Hand-off views: abstract, timing models, netlist, parasitics, constraints, GDS, the capture skew report and the
+# scan chain description
+handoff: $(HANDOFF)/$(TOP).lef model-check
 
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # The timing views are held to the order of their corners (slowest first), since a view that took another
 # corner's delays would hide hold misses at the top.
-$(HANDOFF)/$(TOP).lef: $(FINAL)/$(TOP).gds $(call content,flow/handoff.tcl scripts/check_views.py $(BACKEND_COMMON) $(SDC))
+$(HANDOFF)/$(TOP).lef: $(FINAL)/$(TOP).gds $(call content,flow/handoff.tcl scripts/check_views.py scripts/gds_digest.py \
+		scripts/scan_description.py scripts/scan_shift.py scripts/capture_window.tcl scripts/capture_window.py \
+		$(BACKEND_COMMON) $(SDC))
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for corner in $(HANDOFF_CORNERS); do \
@@ -259,6 +262,12 @@ $(HANDOFF)/$(TOP).lef: $(FINAL)/$(TOP).gds $(call content,flow/handoff.tcl scrip
 		| tee $(HANDOFF)/views.txt
 	HANDOFF_CORNER= $(call pnr,flow/handoff.tcl,$(HANDOFF)/abstract.log)
 	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(HANDOFF)/
+	python3 scripts/gds_digest.py $(HANDOFF)/$(TOP).gds $(if $(GDS_DIGEST),--expect $(GDS_DIGEST)) \
+		| tee $(HANDOFF)/$(TOP).gds.sha256
+	python3 scripts/scan_description.py --chains $(STITCH)/chains.json --netlist $(FINAL)/$(TOP).v \
+		--out $(HANDOFF)/$(TOP).scan_chains.txt
+	$(MAKE) capture-window CHECK_SPEF=$(FINAL)/$(TOP).CORNER.spef
+	cp runs/capture_window.txt $(HANDOFF)/$(TOP).capture_skew.txt
 	ls -l $(HANDOFF)
 
 # Project checks
@@ -348,6 +357,34 @@ shift-skew: $(call content,scripts/shift_skew.tcl scripts/shift_skew.py $(SDC))
 	done
 	python3 scripts/shift_skew.py --skew $(SHIFT_SKEW) --table $(SHIFT_SKEW_TABLE) \
 		$(foreach corner,$(CHECK_CORNERS),--corner $(corner)=$(CHECKS)/shift_skew/$(corner).tsv)
+
+# Timing models of the hand-off against the routed block at the ports, one session a side and corner. Each
+# session also times its side as a model can show it (see scripts/model_check.tcl), and the judge compares those.
+# MODEL_VIEW_<corner> gives another model for a corner, and the table then goes to the checks' folder. The fast
+# model given as the slow one must fail: make model-check MODEL_VIEW_ss_100C_1v60=$(HANDOFF)/$(TOP)_ff_n40C_1v95.lib
+MODEL_CHECK := $(CHECKS)/model_check
+MODEL_VIEWS := $(foreach corner,$(CHECK_CORNERS),$(corner)=$(or $(MODEL_VIEW_$(corner)),$(HANDOFF)/$(TOP)_$(corner).lib))
+MODEL_CHECK_RUNS := $(if $(strip $(foreach corner,$(CHECK_CORNERS),$(MODEL_VIEW_$(corner)))),$(MODEL_CHECK),runs)
+
+.PHONY: model-check
+
+model-check: $(HANDOFF)/$(TOP).lef $(call content,scripts/model_check.tcl scripts/model_check.py $(SDC))
+	for view in $(MODEL_VIEWS); do \
+		corner=$${view%%=*}; model=$${view#*=}; out=$(MODEL_CHECK)/$$corner; \
+		mkdir -p $$out; \
+		python3 scripts/model_check.py wrapper --model $$model --netlist $(FINAL)/$(TOP).v --out $$out/wrapper.v; \
+		CHECK_SIDE=block CHECK_CORNER=$$corner CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL)/$(TOP).CORNER.spef \
+			CHECK_REFERENCE=$$out/reference.tsv CHECK_OUT=$$out/block.tsv CHECK_LIKE=$$out/block_like.tsv \
+			$(call pnr,scripts/model_check.tcl,$$out/block.log) || { tail -5 $$out/block.log; exit 1; }; \
+		CHECK_SIDE=wrapper CHECK_CORNER=$$corner CHECK_MODEL=$$model CHECK_WRAPPER=$$out/wrapper.v \
+			CHECK_REFERENCE=$$out/reference.tsv CHECK_OUT=$$out/model.tsv CHECK_LIKE=$$out/model_like.tsv \
+			$(call pnr,scripts/model_check.tcl,$$out/model.log) || { tail -5 $$out/model.log; exit 1; }; \
+	done
+	python3 scripts/model_check.py judge --table $(MODEL_CHECK_RUNS)/model_check.txt \
+		$(foreach corner,$(CHECK_CORNERS),--block $(corner)=$(MODEL_CHECK)/$(corner)/block.tsv \
+		--block-like $(corner)=$(MODEL_CHECK)/$(corner)/block_like.tsv \
+		--model $(corner)=$(MODEL_CHECK)/$(corner)/model.tsv --model-like $(corner)=$(MODEL_CHECK)/$(corner)/model_like.tsv \
+		--reference $(corner)=$(MODEL_CHECK)/$(corner)/reference.tsv)
 
 # Stimulus and expected results of the bench, and the model's self-test
 cases:
