@@ -386,6 +386,46 @@ model-check: $(HANDOFF)/$(TOP).lef $(call content,scripts/model_check.tcl script
 		--model $(corner)=$(MODEL_CHECK)/$(corner)/model.tsv --model-like $(corner)=$(MODEL_CHECK)/$(corner)/model_like.tsv \
 		--reference $(corner)=$(MODEL_CHECK)/$(corner)/reference.tsv)
 
+# Timing excerpts for the block's records: the sign-off run's worst paths, the SRAMs' read and write slack in
+# both modes at every corner, and the paths from the decoder to the frame output. Run on the final build, the
+# tables go to runs/.
+SIGNOFF_DIR ?= build/signoff/$(TOP)
+TIMING_PATHS := $(CHECKS)/timing_paths
+TIMING_RUNS = $(if $(filter $(FINAL_DB),$(CHECK_DB)),runs,$(TIMING_PATHS))
+TIMING_SPEF = $(or $(CHECK_SPEF),$(if $(filter $(FINAL_DB),$(CHECK_DB)),$(FINAL)/$(TOP).CORNER.spef))
+SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAM_MODES := func shift
+
+.PHONY: worst-paths sram-paths decoder-paths
+
+worst-paths: $(call content,scripts/worst_paths.py)
+	mkdir -p $(TIMING_PATHS)
+	python3 scripts/worst_paths.py $(SIGNOFF_DIR) \
+		--table $(if $(filter build/signoff/$(TOP),$(SIGNOFF_DIR)),runs,$(TIMING_PATHS))/worst_paths.txt
+
+sram-paths: $(call content,scripts/sram_paths.tcl scripts/sram_paths.py $(SDC))
+	mkdir -p $(TIMING_PATHS)
+	for mode in $(SRAM_MODES); do \
+		for corner in $(SRAM_CORNERS); do \
+			CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(TIMING_SPEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+				CHECK_OUT=$(TIMING_PATHS)/sram_$${corner}_$$mode.tsv \
+				$(call pnr,scripts/sram_paths.tcl,$(TIMING_PATHS)/sram_$${corner}_$$mode.log) \
+				|| { tail -5 $(TIMING_PATHS)/sram_$${corner}_$$mode.log; exit 1; }; \
+		done; \
+	done
+	python3 scripts/sram_paths.py --table $(TIMING_RUNS)/sram_paths.txt \
+		$(foreach mode,$(SRAM_MODES),$(foreach corner,$(SRAM_CORNERS),--paths $(mode)/$(corner)=$(TIMING_PATHS)/sram_$(corner)_$(mode).tsv))
+
+decoder-paths: $(call content,scripts/decoder_paths.tcl scripts/decoder_paths.py constraints/$(TOP).func.sdc)
+	mkdir -p $(TIMING_PATHS)
+	for corner in $(CHECK_CORNERS); do \
+		CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(TIMING_SPEF) CHECK_CORNER=$$corner CHECK_OUT=$(TIMING_PATHS)/decoder_$$corner.tsv \
+			$(call pnr,scripts/decoder_paths.tcl,$(TIMING_PATHS)/decoder_$$corner.log) \
+			|| { tail -5 $(TIMING_PATHS)/decoder_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/decoder_paths.py --setup $(TIMING_PATHS)/decoder_ss_100C_1v60.tsv \
+		--hold $(TIMING_PATHS)/decoder_ff_n40C_1v95.tsv --table $(TIMING_RUNS)/decoder_paths.txt
+
 # Stimulus and expected results of the bench, and the model's self-test
 cases:
 	python3 model/gen_cases.py
@@ -408,11 +448,11 @@ ci: model-test
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci
 
-# Sign-off from a clean checkout: every stage, the whole sign-off run in both modes at every corner, and the
-# project's own checks
+# Sign-off from a clean checkout: every stage, the whole sign-off run in both modes at every corner, the
+# project's own checks and the timing excerpts
 signoff: layout handoff
 	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/$(TOP)
-	$(MAKE) -k scan-shift xcheck clock-report capture-window shift-skew SCAN_NETLIST=$(FINAL)/$(TOP).v \
-		XCHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_SPEF=$(FINAL)/$(TOP).CORNER.spef
+	$(MAKE) -k scan-shift xcheck clock-report capture-window shift-skew worst-paths sram-paths decoder-paths \
+		unit-sizes SCAN_NETLIST=$(FINAL)/$(TOP).v XCHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_SPEF=$(FINAL)/$(TOP).CORNER.spef
 
 .PHONY: cases model-test bench bench-quality ci ci-bench signoff

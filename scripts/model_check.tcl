@@ -90,7 +90,7 @@ if {$side eq "block"} {
         }
     }
 
-    # The constraints without the helper's source line, since the helper would replace at_mean_arrival and look
+    # The constraints without their source line, since the sourced procedures would replace at_mean_arrival and look
     # for registers that the wrapper lacks
     set file [open $func_sdc]
     set constraints [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*source\s}]
