@@ -2,45 +2,126 @@ Integration notes
 =================
 
 These notes are for the SoC team that places ``crx_top`` at the top level. Ports, registers and the packet format are in
-*Interface*, and the plan, floorplan and clocking in *Specification*.
+*Interface*, and the plan, floorplan and clocking in *Specification*. Figures below come from the final database of the
+frozen design, as the run records name them.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/handoff/``: the GDS (merged with the SRAMs' layouts), the block's LEF,
-Liberty timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each written in a session of its own, from the
-constraints without the driving-cell lines), the final netlist, SPEF at each corner, and the SDC of each mode. The
-build then holds the three timing views to the order of their corners: every clock-to-output arc must be longest in
-the slow view and shortest in the fast one, so that a fast view carrying another corner's delays, which would hide
-hold misses at the top, stops the build (``runs/handoff_views.rst``). The
-capture-window table of the routed block (``runs/capture_window.txt``) is the per-lane capture skew report.
+``make handoff`` builds the views into ``build/handoff/`` from the final database. The table gives, for each file, the
+stage that writes it, what was checked on it and by which run, and what was not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 34 26
+
+   * - File
+     - Written by
+     - Checked
+     - Not checked
+   * - ``crx_top.gds``, the layout merged with the nine SRAM layouts
+     - GDS stage (``flow/gds.py``), copied unchanged
+     - DRC and LVS of the sign-off run on this file; its digest with the dates zeroed is in the release record, to
+       compare with the next release
+     - A top-level DRC with the block placed
+   * - ``crx_top.lef``, the abstract
+     - hand-off (``flow/handoff.tcl``), from the final database
+     - Nothing beyond being written without error
+     - Pin shapes and obstructions against the GDS, and a top-level route over the block
+   * - ``crx_top_ss_100C_1v60.lib``, ``crx_top_tt_025C_1v80.lib``, ``crx_top_ff_n40C_1v95.lib``, the timing models
+     - hand-off, one session a corner, from the func constraints without the driving-cell lines
+     - The order of the corners on every clock-to-output arc (``runs/handoff_views.rst``); the ss and ff models timed
+       in a top-level wrapper against the block's own timing of each port group (``runs/model_check.txt``)
+     - The tt model in context; shift mode, which the models do not hold; setup and hold arcs between corners
+   * - ``crx_top.v``, the final netlist
+     - final stage (``flow/finish.tcl``)
+     - Equivalence with the RTL and gate-level simulation of the bench in the sign-off run; the scan shift simulation
+       through every chain and the four-state reset check (``make signoff``)
+     - Simulation with timing from the SPEF
+   * - ``crx_top.ss_100C_1v60.spef``, ``crx_top.tt_025C_1v80.spef``, ``crx_top.ff_n40C_1v95.spef``
+     - final stage, extraction with the kit's max, nominal and min rules
+     - Used by the project's clock report, capture window, shift-skew and model checks, which stop on an unannotated
+       net they measure
+     - A comparison with the sign-off run's own extraction, from which sign-off times the block
+   * - ``crx_top.func.sdc``, ``crx_top.shift.sdc``
+     - hand-off, written from the flow's constraints with the port budgets resolved to the registers' mean clock
+       arrival
+     - The source constraints (``constraints/``) are the ones sign-off reads in both modes
+     - The written copies are not read back by any check
+   * - ``crx_top.capture_skew.txt``, the per-lane capture skew at ss and ff
+     - the capture-window check on the final database with its SPEF
+     - Each lane and edge against the -1.5 to +1.0 ns window and the 0.5 ns spread (the check fails otherwise)
+     - Lanes at tt
+   * - ``crx_top.scan_chains.txt``, the scan chain description
+     - ``scripts/scan_description.py``, from the stitched chains and the final netlist
+     - Every element is in the final netlist, the lockup latches are all listed, each chain starts and ends on
+       ``clk_core`` flops; the shift length of each chain is what the scan shift simulation of the routed netlist
+       checks
+     - Capture cycles and test patterns, which the block does not provide
 
 Physical
 --------
 
-The block is a 3:2 rectangle whose size follows the synthesized area (see the run records for the figures of each
-run). Signals use met1 to met4 only, so the top level may route met5 over the block away from the block's own met5
-straps. The supply pins are the met5 strap ends on the west and east edges, where the top-level
-grid must join them. The SRAMs use ``vccd1`` and ``vssd1``, tied to the block's VDD and VSS inside the block.
+The block is a 3:2 rectangle of 3,047.96 x 2,040.00 um. Signals use met1 to met4 only, so the top level may route
+met5 over the block away from the block's own met5 straps.
+
+The supply pins are the ends of the met5 straps at the west and east edges: 74 for ``VDD`` and 74 for ``VSS`` on each
+edge, each 1.6 um wide and 10 um long, at a pitch of 27.2 um with ``VDD`` and ``VSS`` alternating 13.6 um apart.
+``VDD`` runs from y = 38.08 to 2,023.68 um and ``VSS`` from y = 24.48 to 2,010.08 um. The top-level grid must join
+every one of them at both edges, for example with a met5 or met4 ring along each edge, because the block's IR-drop
+analysis feeds the grid there and nowhere else. Inside the block the met5 straps meet met4 straps between the macros
+and the SRAMs' own met4 supply pins. The SRAMs use ``vccd1`` and ``vssd1``, tied to the block's ``VDD`` and ``VSS``.
 
 The rx pins sit at the middle of the west edge, 10 um apart with ``rx_clk`` in the centre, facing the pad ring. AXI4-Stream,
 AXI4-Lite and ``irq`` are on the north edge, east part. Clocks, resets, test and scan pins are at the southeast corner,
 next to the SoC's clock unit.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``clk_ctl`` must be exactly half of ``clk_core`` from the same PLL, with its rising edges on every other ``clk_core``
 rising edge, because paths between the two are timed as single core cycles. ``rx_clk`` is asynchronous and may stop.
-The block needs no clock during an rx reset.
 
-The PLL clocks must also run whenever ``rx_clk`` delivers samples. To stop them while the transceiver keeps clocking,
-hold ``rst_rx_n`` low from at least 1 us before the stop until after they run again: the sample FIFO's write side is
-then held, one rx reset is counted in ``RX_SAMPLES_LOST``, and frames in progress close with status 3. The bench's
-``rx_reset`` run stops them for 5 us inside an rx reset in mid-traffic and checks that nothing more is lost and that the
-frames after it decode intact. Stopped without it,
-the FIFO fills, the filter bank receives the held samples back to back when the clocks return and drops one or two of
-its passes, and ``RX_SAMPLES_LOST`` counts only some of the samples lost (``runs/pll_hold_probe.rst``).
+The SoC balances its clocks to the block's clock pins using the insertion delays below, measured by the project's
+clock report on the final database with its parasitics, without derates (``runs/clock_report.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - ss min / mean / max (ns)
+     - ff min / mean / max (ns)
+   * - ``clk_core``
+     - 11,169
+     - 3.087 / 3.282 / 3.365
+     - 1.169 / 1.249 / 1.298
+   * - ``clk_ctl``
+     - 277
+     - 3.143 / 3.232 / 3.250
+     - 1.197 / 1.240 / 1.249
+   * - ``rx_clk``
+     - 489
+     - 1.073 / 1.138 / 1.152
+     - 0.396 / 0.436 / 0.442
+
+The SRAM clock pins arrive 0.044 to 0.139 ns ahead of the ``clk_core`` register mean at ss and 0.045 to 0.081 ns
+ahead at ff, on every one of the ten pins of the nine macros. ``clk_ctl``'s register mean is 0.051 ns ahead of
+``clk_core``'s at ss and 0.009 ns at ff, so the two pins must reach the block in step from the same PLL output.
+
+The AXI port budgets count from each clock's mean register arrival inside the block, not from its clock pin, and the
+written SDC names the register clock pins they refer to.
+
+Resets and clock stops
+----------------------
+
+The block needs no clock during an rx reset. The PLL clocks must run whenever ``rx_clk`` delivers samples. To stop
+them while the transceiver keeps clocking, hold ``rst_rx_n`` low from at least 1 us before the stop until after they
+run again: the sample FIFO's write side is then held, one rx reset is counted in ``RX_SAMPLES_LOST``, and frames in
+progress close with status 3. The bench's ``rx_reset`` run stops them for 5 us inside an rx reset in mid-traffic and
+checks that nothing more is lost and that the frames after it decode intact. Stopped without it, the FIFO fills, the
+filter bank receives the held samples back to back when the clocks return and drops one or two of its passes, and
+``RX_SAMPLES_LOST`` counts only some of the samples lost (``runs/pll_hold_probe.rst``).
 
 The PLL clocks must run while ``rst_core_n`` and ``rst_ctl_n`` are low, because both resets act on clock edges. The
 core reset takes effect about three ``clk_ctl`` cycles after ``rst_core_n`` falls, once any register access to a
@@ -52,14 +133,18 @@ Scan
 ----
 
 In shift mode (``test_mode`` 1) the SoC puts the tester's 40 ns clock on ``clk_core``, ``clk_ctl`` and ``rx_clk``, and
-the reset pins drive the internal resets directly. Each of the 8 chains starts and ends on ``clk_core`` flops. Every link
-between clock domains in a chain has a lockup latch clocked by the source domain, in both directions, so the chains
-tolerate skew between the three clock pins. The project's scan shift simulation passes with ``clk_ctl`` 1 ns and
-``rx_clk`` 3 ns behind ``clk_core`` and with any skew up to 19.8 ns (half the scan period) in either direction. The SoC
-must keep the skew between the three pins within 10 ns in shift mode, which leaves half of that margin. The project's
-shift-skew check times the chains of the routed block with the shift constraints and ``clk_ctl``, ``rx_clk`` or both
-10 ns early or late against ``clk_core``: the scan data pins after the lockup latches keep at least 6.3 ns of setup and
-10.1 ns of hold (``runs/shift_skew.txt``), and every other scan path keeps the slack it has with the pins in step.
+the reset pins drive the internal resets directly. The 8 chains hold 11,917 flops and 8 lockup latches, 1,489 to 1,490
+shift cycles each, and each starts and ends on ``clk_core`` flops. Chains 0 and 1 pass through ``rx_clk`` flops and
+chains 6 and 7 through ``clk_ctl`` flops. Every link between clock domains in a chain has a lockup latch clocked by
+the source domain, in both directions, so the chains tolerate skew between the three clock pins. The scan chain
+description lists every element in shift order with its clock and edge.
+
+The project's scan shift simulation passes with ``clk_ctl`` 1 ns and ``rx_clk`` 3 ns behind ``clk_core`` and with any
+skew up to 19.8 ns (half the scan period) in either direction. The SoC must keep the skew between the three clock pins
+within 10 ns in shift mode, which leaves half of that margin. The project's shift-skew check times the chains of the
+routed block with the shift constraints and ``clk_ctl``, ``rx_clk`` or both 10 ns early or late against ``clk_core``:
+the scan data pins after the lockup latches keep at least 6.3 ns of setup and 10.1 ns of hold (``runs/shift_skew.txt``),
+and every other scan path keeps the slack it has with the pins in step.
 
 ``scan_en`` must be set at least one scan period before the first shift edge and held through the shift, and the
 functional inputs must be held while shifting: the shift-mode constraints time them as static signals.
@@ -71,3 +156,26 @@ Port budgets are those of the specification: AXI ports have 45% of their clock's
 the block's mean clock arrival. The rx lanes are valid 2.5 ns either side of each rx_clk edge at the pins, and the scan
 ports have 40% of the scan period. Inputs are assumed driven by ``sky130_fd_sc_hd__buf_4`` and outputs loaded with
 20 fF. Every port has a buffer inside the block.
+
+The timing models hold the functional mode only. In shift mode the SoC times the scan ports on the netlist. Timed in a wrapper with the block's constraints, the ss and ff models agree with the block's own timing within
+6 ps on every port group (``runs/model_check.txt``, ``runs/model_check.rst``), with two exceptions that no model can
+carry, so the SoC must allow for them:
+
+* The block's output budgets count from a register inside the block whose clock shares the tree with the launching
+  register. The block's own output slacks therefore include a clock reconvergence credit of up to 0.286 ns (``irq``
+  at ss) that no SoC register earns. The model has no such credit and gives the figure the SoC will see.
+* The reset pins are bounded by 13.333 ns with the clock latency ignored. The model's reset arcs net the capture
+  register's clock insertion off (3.1 ns at ss, 1.2 ns at ff), so the same bound on the model is that much looser. To
+  hold the block's bound at the top, time the reset pins on the netlist and SPEF, or add the insertion to the bound.
+  The resets are synchronized inside the block, so the bound only limits their latency.
+
+Estimates
+---------
+
+Three kinds of figure rest on models that are not sign-off quality, and are estimates:
+
+* Every path into or out of an SRAM is timed on the kit's typical-only SRAM view, at ss and ff alike, with a 10% derate
+  on the macro in place of a corner view. The worst SRAM read and write slacks are in ``runs/sram_paths.txt``. The
+  block's worst setup and hold figures include these paths.
+* Power (121 mW at the workload) uses the SRAMs' typical view and the specification's 6 mW for each SRAM.
+* Static IR drop (0.35% on VDD and 0.34% on VSS) is computed at that power, with the grid fed at the strap ends only.

@@ -281,6 +281,22 @@ above a multiple of 6.9 um, which routed cleanly in earlier sky130 blocks. The s
 3,028 - 2,002 = 1,026 um of the north row holds the frame output, the registers and their pins. The middle band between
 the rows is 2,018 - 2 x 25 - 416.54 - 446.46 = 1,105 um tall.
 
+The north row runs against the data: the decoder and its memories sit at the west end, and decoded bits travel about
+1.7 mm east to the frame output (the two units' cells centre 1,678 um apart). The order follows the traffic of each
+neighbour. The decoder writes the 64 decisions of every trellis step (every 8 cycles at ACS_COUNT 8) to its two
+survivor memories, reads one decision word a cycle during traceback and parks 32-bit metric words at a slot switch,
+and every read has half a cycle. The demapper beside it reads and writes its deinterleaver memory every cycle while a
+symbol is reordered. Toward the frame output the decoder sends at most one decoded bit a cycle, while its stack is
+popped, with a valid and an end flag and a 32-bit symbol descriptor that changes once a symbol. These 35 bits of the
+RTL (16 nets in the netlist, since the frame output reads only part of the descriptor) run from register to register
+with a whole cycle, so the long run is given to them. On the final database
+(``runs/decoder_paths.txt``) the 317 paths from the decoder to the frame output have a worst setup slack of
+2.411 ns at ss and a worst hold slack of 0.322 ns at ff, against 0.634 ns for the block's worst flop-to-flop setup
+path. Their crossing nets hold 8.3 mm of routed wire, 0.29% of the block's 2.89 m. The worst of them, from the
+traceback's stack count to the frame output's position, crosses the distance three times through end-of-frame logic
+placed at the decoder, 3,451 um of wire for registers 1,113 um apart, and spends 4.45 ns in long wires. The order
+costs neither timing nor wire that matters, so it stands and nothing is listed for a later outline.
+
 The rx pins sit at the middle of the west edge with rx_clk in the centre and 10 um between pins. The capture flops stand
 within 60 um of their pins, so the five data paths and the clock branch are short and alike.
 

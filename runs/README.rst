@@ -38,6 +38,7 @@ probe p18           bb64b16  RTL bench (probe)   -          -      -        -   
 bench18             c3c52cc  bench, mutants      -          -      -        -          -         -            mutant_proofs
 signoff full9       c3c52cc  whole sign-off      0 (latch)  0      +0.059   0          0 (deck)  736,319      signoff
 release-3           573ee5f  clean make signoff  0 (latch)  0      +0.059   0          0 (deck)  736,319      release_3
+signoff full10      b2569b4  whole sign-off      0 (latch)  0      +0.059   0          0 (deck)  736,319      signoff
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -51,6 +52,10 @@ flop-to-flop path has positive slack in those runs (clk_core +0.65 ns at ss on r
 skew checks on the final database of full8 (the flow of 5ea2b51) with its extracted parasitics. ``handoff_views.rst``
 records the check of the hand-off timing views. ``release_1.rst`` and ``release_2.rst`` record ``make signoff``
 from a clean checkout, which reproduced full8, and ``release_3.rst`` the same on commit 573ee5f, which reproduced full9.
+``timing_excerpt.rst`` gives the worst paths of full10's timing and the SRAM read and write slack (from
+``worst_paths.txt`` and ``sram_paths.txt``), ``decoder_paths.txt`` the decoder-to-frame-output paths, and
+``model_check.rst`` the hand-off timing models against the block (``model_check.txt``). ``unit_sizes.txt`` gives the
+cells of each unit of the frozen RTL.
 
 Frozen floorplan
 ----------------
@@ -65,5 +70,7 @@ macros                            2,198,103 um2, nine SRAMs
 utilization (cells, taps, SRAMs)  49.1%
 ================================= =================================
 
-The specification's outline (3:2 at 46% starting utilization, sized from the synthesized area) is held as a goal on
-``die_area_um2`` in the sign-off configuration from the RTL freeze on.
+The specification's outline (3:2 at 46% starting utilization, sized from the synthesized area) was held as a goal on
+``die_area_um2`` in the sign-off configuration from the RTL freeze on. The locked limits now hold it as two goals,
+``die_area_um2`` at most 6,220,000 and ``die_aspect`` between 1.48 and 1.52, first judged in full10 (6,217,838 um2,
+1.4941).

@@ -3,6 +3,7 @@ crx_top,bench_symbol_cycles,2367
 crx_top,cell_area_um2,736319
 crx_top,core_area_um2,6.11067e+06
 crx_top,die_area_um2,6.21784e+06
+crx_top,die_aspect,1.4941
 crx_top,excepted_endpoints,28616
 crx_top,exceptions,18
 crx_top,hold_slack_ns,0.058778

@@ -130,3 +130,19 @@ wire length 2.89 m, coverage 98.6% of lines and 97.6% of branches. The project's
 after it pass on the same database and wrote the same tables: scan shift through all eight chains of the routed
 netlist, the four-state reset check on the RTL and the routed netlist, the clock report, the capture window and the
 shift-skew timing. The whole target took 46 min 30 s on 8 threads.
+
+full10, with ``--record``, in the working checkout at commit b2569b4 on the same database as full9 (the run started
+at d696b28 with ``signoff/pending`` already emptied, which b2569b4 commits beside documents only; every stage was
+found up to date; the configuration now takes the locked limits with the outline goals, ``die_area_um2`` at most
+6,220,000 and ``die_aspect`` between 1.48 and 1.52, and ``signoff/pending`` is empty)::
+
+  SIGNOFF PASS crx_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  PASS  goals        4 of 4 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  slack        42 of 42 items passed
+  figures: ... die_area_um2=6.2178e+06 ... setup_slack_ns=0 hold_slack_ns=0.058778 ... die_aspect=1.4941
+
+Every figure equals full9's, and runs/signoff.csv gains ``die_aspect`` (1.4941, a die of 3,047.96 x 2,040.00 um).
+The record check is not applicable in a recording run. The sign-off command took 46 min 27 s on 8 threads. Its
+timing reports give the same worst paths as release-3's (``runs/timing_excerpt.rst``).
+
