@@ -106,7 +106,7 @@ clock report on the final database with its parasitics, without derates (``runs/
      - 0.396 / 0.436 / 0.442
 
 The SRAM clock pins arrive 0.044 to 0.139 ns ahead of the ``clk_core`` register mean at ss and 0.045 to 0.081 ns
-ahead at ff, on every one of the ten pins of the nine macros. ``clk_ctl``'s register mean is 0.051 ns ahead of
+ahead at ff, on every one of the ten pins of the nine macros (estimates, see below). ``clk_ctl``'s register mean is 0.051 ns ahead of
 ``clk_core``'s at ss and 0.009 ns at ff, so the two pins must reach the block in step from the same PLL output.
 
 The AXI port budgets count from each clock's mean register arrival inside the block, not from its clock pin, and the
@@ -172,10 +172,12 @@ carry, so the SoC must allow for them:
 Estimates
 ---------
 
-Three kinds of figure rest on models that are not sign-off quality, and are estimates:
+These figures rest on models that are not sign-off quality, and are estimates:
 
 * Every path into or out of an SRAM is timed on the kit's typical-only SRAM view, at ss and ff alike, with a 10% derate
-  on the macro in place of a corner view. The worst SRAM read and write slacks are in ``runs/sram_paths.txt``. The
-  block's worst setup and hold figures include these paths.
+  on the macro in place of a corner view. The worst SRAM read and write slacks are in ``runs/sram_paths.txt`` (read
+  setup 4.42 ns at ss, write hold 0.22 ns at ff), and the block's setup and hold figures hold for these paths only as
+  estimates.
+* The SRAM clock pins' arrivals above take the pins' load from the same views.
 * Power (121 mW at the workload) uses the SRAMs' typical view and the specification's 6 mW for each SRAM.
 * Static IR drop (0.35% on VDD and 0.34% on VSS) is computed at that power, with the grid fed at the strap ends only.
