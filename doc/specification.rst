@@ -312,9 +312,10 @@ clk_core enters at the southeast corner and must reach every register and all ni
 corner, with at most 0.7 ns of skew over all sinks, macro clock pins included. The flow builds a trunk on met3 and met4
 (met4 at double width and spacing) from the corner to the middle band and an H-tree along it, and lets the tree builder
 cluster the leaves below its taps, with the clock gates as tap drivers where a unit is gated. The plan's trunk was of
-``clkbuf_16``. At this die size (the synthesized area, not the planned 37,000 cells) that trunk reached the registers at
-4.2 to 4.7 ns, so the trunk and H stages are ``clkinv_16``, in an even number on every path, with ``clkbuf_16`` taps, and
-each clock gate stands at the median of its registers (the clock-tree record in the runs folder gives the trials).
+``clkbuf_16``. At this die size (the synthesized area, not the requirements' estimate of 37,000 cells) that trunk
+reached the registers at 4.2 to 4.7 ns, so the trunk and H stages are ``clkinv_16``, in an even number on every path,
+with ``clkbuf_16`` taps, and each clock gate stands at the median of its registers (the clock-tree record in the runs
+folder gives the trials).
 
 .. list-table::
    :header-rows: 1
