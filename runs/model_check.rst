@@ -47,6 +47,12 @@ rx_rise setup 0.192 ns pessimistic and hold 0.453 ns optimistic, axis_in setup 1
 300,000 characters stops at ``braces do not balance``, a missing model at ``no FILE``, and a renamed pin, a table cut
 short and a slack that is not a number each stop the judge.
 
+The block side is the flow's own timing of the final database on the flow's extraction, with the constraints as
+sign-off reads them. Sign-off times the block on an extraction of its own and reports other figures for some port
+groups: output hold of ``m_axis_tdata[4]`` is 0.864 ns at ss and 0.269 ns at ff in full10 against the flow's
+0.605 and 0.194 ns. The model is compared with the flow's figures, and the difference between the two timings of
+the block was not traced.
+
 Not covered: tt_025C_1v80, shift mode, the model's pin capacitances and limits, and any port better than its group's
 worst. The wrapper has ideal wires between its ports and the model's pins. The model's clock-to-output arcs carry no
 derate; the wrapper applies the constraints' derates to them, which is what matches the block, so a top level that
