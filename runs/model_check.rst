@@ -50,8 +50,10 @@ short and a slack that is not a number each stop the judge.
 The block side is the flow's own timing of the final database on the flow's extraction, with the constraints as
 sign-off reads them. Sign-off times the block on an extraction of its own and reports other figures for some port
 groups: output hold of ``m_axis_tdata[4]`` is 0.864 ns at ss and 0.269 ns at ff in full10 against the flow's
-0.605 and 0.194 ns. The model is compared with the flow's figures, and the difference between the two timings of
-the block was not traced.
+0.605 and 0.194 ns. The two sessions take different reference registers for the AXI budgets (sign-off's effective
+constraints name ``u_stf3.short_q[15]``, the flow's session ``u_stf0.current_i[0]``), whose clock arrivals and shared
+tree with the output registers differ, which would explain it; that was not traced further. The model is compared
+with the flow's figures.
 
 Not covered: tt_025C_1v80, shift mode, the model's pin capacitances and limits, and any port better than its group's
 worst. The wrapper has ideal wires between its ports and the model's pins. The model's clock-to-output arcs carry no
