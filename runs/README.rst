@@ -39,6 +39,7 @@ bench18             c3c52cc  bench, mutants      -          -      -        -   
 signoff full9       c3c52cc  whole sign-off      0 (latch)  0      +0.059   0          0 (deck)  736,319      signoff
 release-3           573ee5f  clean make signoff  0 (latch)  0      +0.059   0          0 (deck)  736,319      release_3
 signoff full10      b2569b4  whole sign-off      0 (latch)  0      +0.059   0          0 (deck)  736,319      signoff
+release-1.0         47fa0a5  make signoff, bars  0 (latch)  0      +0.059   0          0 (deck)  736,319      release_1_0
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -52,7 +53,8 @@ flop-to-flop path has positive slack in those runs (clk_core +0.65 ns at ss on r
 skew checks on the final database of full8 (the flow of 5ea2b51) with its extracted parasitics. ``handoff_views.rst``
 records the check of the hand-off timing views. ``release_1.rst`` and ``release_2.rst`` record ``make signoff``
 from a clean checkout, which reproduced full8, and ``release_3.rst`` the same on commit 573ee5f, which reproduced full9.
-``timing_excerpt.rst`` gives the worst paths of full10's timing and the SRAM read and write slack (from
+``release_1_0.rst`` records release 1.0: ``make signoff`` from a clean clone of 47fa0a5 and the sign-off command with
+the release bars on its build, both SIGNOFF PASS with every figure of full10. ``timing_excerpt.rst`` gives the worst paths of full10's timing and the SRAM read and write slack (from
 ``worst_paths.txt`` and ``sram_paths.txt``), ``decoder_paths.txt`` the decoder-to-frame-output paths, and
 ``model_check.rst`` the hand-off timing models against the block (``model_check.txt``). ``unit_sizes.txt`` gives the
 cells of each unit of the frozen RTL.
