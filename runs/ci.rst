@@ -1,6 +1,13 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit 609216e (release 1.0's content with later documents), with an empty HOME and
+an empty build folder, 15 cores: exit 0 in 18 min 33 s (1,113 s), right after the release run on the same machine.
+Model self-test, design 14 of 14, bench 17 of 17, coverage 3 of 3, mutants passed (26 of 30 over all modules, 16 of
+20 in control logic), the early run on the stitched DEF (exceptions, sdc, constrained, placement), the stitched
+netlist equivalent to the RTL and the floorplan and scan check (25,922 passed, 0 failed). The lock check passes in
+the working checkout (full10), and the tool versions match ``tools/README.rst``.
+
 ``.ci/run`` in a fresh clone of commit fb4313b (the bench's ``disable`` run with the cut search, and the records of
 full9), with an empty HOME and an empty build folder, 15 cores: exit 0 in 10 min 43 s (643 s). Model self-test,
 design 14 of 14, bench 17 of 17, coverage 3 of 3, mutants passed (26 of 30 over all modules, 16 of 20 in control
