@@ -456,3 +456,100 @@ signoff: layout handoff
 		unit-sizes SCAN_NETLIST=$(FINAL)/$(TOP).v XCHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_SPEF=$(FINAL)/$(TOP).CORNER.spef
 
 .PHONY: cases model-test bench bench-quality ci ci-bench signoff
+
+# Release 1.1: the detectors' arming-cycle gain (design review M-1) as a functional ECO on the routed 1.0 layout.
+# The RTL and bench changes are patches in eco/ applied to copies, so that nothing here rebuilds a 1.0 stage.
+
+ECO := build/eco
+ECO_RTL_PATCHES := eco/detector_assertion.patch eco/detector_gain.patch
+ECO_BENCH_PATCHES := eco/bench_abort_delay.patch
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_1_1.json"))["files"]))')
+ECO_COMMON := $(BACKEND_COMMON) $(SDC)
+
+.PHONY: eco-sources eco-synth eco-netlist eco-equivalence eco-place eco-route eco-final eco-gds eco-layout
+
+eco-sources: $(ECO)/rtl/crx_stf_detect.sv $(ECO)/tb/crx_tb.sv
+
+$(ECO)/rtl/crx_stf_detect.sv: $(call content,rtl/crx_stf_detect.sv $(ECO_RTL_PATCHES))
+	rm -rf $(ECO)/rtl
+	mkdir -p $(ECO)/rtl
+	cp rtl/crx_stf_detect.sv $(ECO)/rtl/
+	for patch in $(ECO_RTL_PATCHES); do patch -s -d $(ECO) -p1 < $$patch; done
+
+$(ECO)/tb/crx_tb.sv: $(call content,tb/crx_tb.sv $(ECO_BENCH_PATCHES))
+	rm -rf $(ECO)/tb
+	mkdir -p $(ECO)/tb
+	cp tb/crx_tb.sv $(ECO)/tb/
+	for patch in $(ECO_BENCH_PATCHES); do patch -s -d $(ECO) -p1 < $$patch; done
+
+# Synthesis of the 1.1 RTL, for the equivalence of the edited netlist
+eco-synth: $(ECO)/synth/$(TOP).v
+
+$(ECO)/synth/$(TOP).v: $(ECO)/rtl/crx_stf_detect.sv $(VIEWS)/.done \
+		$(call content,$(filter-out $(ECO)/%,$(ECO_RTL_FILES)) design_1_1.json constraints/$(TOP).func.sdc tools/synth.tcl $(FLOW_COMMON))
+	rm -rf $(ECO)/synth
+	mkdir -p $(ECO)/synth
+	$(call synthesize,$(ECO)/synth,$(ECO_RTL_FILES),$(ACS_COUNT),$(ECO)/synth/synth.log)
+	@echo "synthesis of 1.1: $$(cat $(ECO)/synth/cells.txt) cells"
+
+# The netlist edit, found by query on the routed 1.0 netlist
+eco-netlist: $(ECO)/netlist/edit.tcl
+
+$(ECO)/netlist/edit.tcl: $(FINAL)/$(TOP).odb $(call content,flow/eco_netlist.py)
+	rm -rf $(ECO)/netlist
+	mkdir -p $(ECO)/netlist
+	python3 flow/eco_netlist.py --netlist $(FINAL)/$(TOP).v --lib $(SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+		--tcl $@ --lists $(ECO)/netlist/lists.tcl --verilog $(ECO)/netlist/$(TOP).v --json $(ECO)/netlist/edit.json
+
+# The edited netlist against the 1.1 RTL, ahead of any layout work
+eco-equivalence: $(ECO)/netlist/edit.tcl $(ECO)/synth/$(TOP).v $(call content,tools/equivalence_inputs.py)
+	rm -rf $(ECO)/eq $(ECO)/stages
+	mkdir -p $(ECO)/eq
+	cp -r $(SYNTH)/stages $(ECO)/stages
+	$(call reference,$(ECO)/eq/ref.v,$(ECO_RTL_FILES),$(ACS_COUNT),$(ECO)/eq/reference.log)
+	python3 tools/equivalence_inputs.py --netlist $(ECO)/netlist/$(TOP).v --folder $(ECO) --inputs eq \
+		--stages stages --lib $(SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $$(realpath $(lib))) \
+		--clock clk_core --clock clk_ctl --clock rx_clk --threads $(THREADS)
+	$(call equivalence,$(ECO),eq.yaml,$(ECO)/eq/equivalence.log)
+	@tail -3 $(ECO)/eq/equivalence.log
+
+# Placement of the new cells, routing of the touched nets, and the final database with its parasitics
+eco-place: $(ECO)/place/$(TOP).odb
+
+$(ECO)/place/$(TOP).odb: $(ECO)/netlist/edit.tcl $(call content,flow/eco_place.tcl flow/eco_free_sites.py $(ECO_COMMON))
+	mkdir -p $(ECO)/place
+	python3 flow/eco_free_sites.py --def $(FINAL)/$(TOP).def --tcl $(ECO)/place/wired.tcl
+	$(call pnr,flow/eco_place.tcl,$(ECO)/place/place.log)
+	@tail -1 $(ECO)/place/place.log
+
+# The router moves neighbours, clock trunks too, to make way, and keeps no wire that is marked fixed or dont_touch.
+# So it runs on a copy of the design in which every net but the touched ones is special, and the touched nets'
+# new wires go back into the layout's DEF.
+eco-route: $(ECO)/route/$(TOP).def
+
+$(ECO)/route/$(TOP).def: $(ECO)/place/$(TOP).odb $(call content,flow/eco_route.tcl flow/eco_route_held.tcl flow/eco_hold.py $(ECO_COMMON))
+	rm -rf $(ECO)/route
+	mkdir -p $(ECO)/route
+	$(call pnr,flow/eco_route.tcl,$(ECO)/route/unrouted.log)
+	python3 flow/eco_hold.py hold --def-in $(ECO)/route/unrouted.def --touched $(ECO)/route/touched.txt \
+		--def-out $(ECO)/route/held.def
+	$(call pnr,flow/eco_route_held.tcl,$(ECO)/route/route.log)
+	python3 flow/eco_hold.py splice --def-in $(ECO)/route/unrouted.def --routed $(ECO)/route/routed_held.def \
+		--touched $(ECO)/route/touched.txt --def-out $@
+
+eco-final: $(ECO)/final/$(TOP).odb
+
+$(ECO)/final/$(TOP).odb: $(ECO)/route/$(TOP).def $(call content,flow/eco_finish.tcl $(ECO_COMMON))
+	mkdir -p $(ECO)/final
+	$(call pnr,flow/eco_finish.tcl,$(ECO)/final/finish.log)
+	@column -t $(ECO)/final/summary.txt
+
+# GDS of the ECO: its DEF streamed with the SRAMs' layouts, as for 1.0
+eco-gds: $(ECO)/final/$(TOP).gds
+
+$(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).odb $(call content,flow/gds.py)
+	python3 flow/gds.py --def $(ECO)/final/$(TOP).def --top $(TOP) --platform $(FLOW_HOME)/platforms/sky130hd \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
+		--gds $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+		$(foreach macro,$(MACROS),--gds $(KIT_REF)/sky130_sram_macros/gds/$(macro).gds) \
+		--work $(ECO)/final/gds --out $@

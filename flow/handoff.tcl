@@ -1,8 +1,8 @@
 # Hand-off views of the routed block
 
 source flow/config.tcl
-set out build/handoff
-set final build/flow/final
+set out [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "build/handoff"}]
+set final [expr {[info exists ::env(HANDOFF_FINAL)] ? $::env(HANDOFF_FINAL) : "build/flow/final"}]
 set corner $::env(HANDOFF_CORNER)
 
 # Timing model of one corner
