@@ -278,6 +278,8 @@ SRAM_MODELS := $(foreach macro,$(MACROS),tb/models/$(macro).v)
 NETLIST_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODELS)
 CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FINAL_DB := build/flow/final/$(TOP).odb
+ECO_DB := build/eco/final/$(TOP).odb
+ECO_RUNS := runs/release_1_1
 
 .PHONY: scan-shift clock-report capture-window shift-skew xcheck
 
@@ -302,11 +304,12 @@ scan-shift: $(call content,scripts/scan_shift.py tb/scan_shift_tb.sv)
 
 # Four-state reset check on the RTL and on a netlist
 XCHECK_NETLIST ?= $(SYNTH)/$(TOP).v
+XCHECK_RTL ?= $(RTL_FILES)
 
 xcheck: $(call content,tb/xcheck_tb.sv)
 	test -f $(XCHECK_NETLIST) || { echo "no netlist $(XCHECK_NETLIST)"; exit 1; }
 	mkdir -p $(CHECKS)/xcheck/rtl $(CHECKS)/xcheck/netlist
-	printf '%s\n' $(RTL_FILES) $(wildcard tb/models/*.v) tb/xcheck_tb.sv > $(CHECKS)/xcheck/rtl/files.f
+	printf '%s\n' $(XCHECK_RTL) $(wildcard tb/models/*.v) tb/xcheck_tb.sv > $(CHECKS)/xcheck/rtl/files.f
 	printf '%s\n' $(NETLIST_MODELS) $(XCHECK_NETLIST) tb/xcheck_tb.sv > $(CHECKS)/xcheck/netlist/files.f
 	$(call simulate,$(CHECKS)/xcheck/rtl/files.f,xcheck_tb,$(CHECKS)/xcheck/rtl/sim.log) \
 		|| { tail -5 $(CHECKS)/xcheck/rtl/sim.log; exit 1; }
@@ -320,9 +323,9 @@ xcheck: $(call content,tb/xcheck_tb.sv)
 # Run on the final database, the tables go to runs/.
 CHECK_DB ?= $(FINAL_DB)
 CHECK_SPEF ?=
-CHECK_RUNS := $(if $(filter $(FINAL_DB),$(CHECK_DB)),runs,$(CHECKS))
+CHECK_RUNS := $(if $(filter $(FINAL_DB),$(CHECK_DB)),runs,$(if $(filter $(ECO_DB),$(CHECK_DB)),$(ECO_RUNS),$(CHECKS)))
 # The table of the allowed skew on the final database goes to runs/, any other to the checks' folder.
-SHIFT_SKEW_TABLE = $(if $(and $(filter $(FINAL_DB),$(CHECK_DB)),$(filter 10,$(SHIFT_SKEW))),runs,$(CHECKS))/shift_skew.txt
+SHIFT_SKEW_TABLE = $(if $(filter 10,$(SHIFT_SKEW)),$(CHECK_RUNS),$(CHECKS))/shift_skew.txt
 
 clock-report: $(call content,scripts/clock_report.tcl scripts/clock_report.py)
 	mkdir -p $(CHECKS)/clock
@@ -363,17 +366,21 @@ shift-skew: $(call content,scripts/shift_skew.tcl scripts/shift_skew.py $(SDC))
 # MODEL_VIEW_<corner> gives another model for a corner, and the table then goes to the checks' folder. The fast
 # model given as the slow one must fail: make model-check MODEL_VIEW_ss_100C_1v60=$(HANDOFF)/$(TOP)_ff_n40C_1v95.lib
 MODEL_CHECK := $(CHECKS)/model_check
-MODEL_VIEWS := $(foreach corner,$(CHECK_CORNERS),$(corner)=$(or $(MODEL_VIEW_$(corner)),$(HANDOFF)/$(TOP)_$(corner).lib))
-MODEL_CHECK_RUNS := $(if $(strip $(foreach corner,$(CHECK_CORNERS),$(MODEL_VIEW_$(corner)))),$(MODEL_CHECK),runs)
+# MODEL_FINAL and MODEL_HANDOFF name another layout and its views (release 1.1's, say).
+MODEL_FINAL ?= $(FINAL)
+MODEL_HANDOFF ?= $(HANDOFF)
+MODEL_RUNS := $(if $(filter $(FINAL),$(MODEL_FINAL)),runs,$(ECO_RUNS))
+MODEL_VIEWS := $(foreach corner,$(CHECK_CORNERS),$(corner)=$(or $(MODEL_VIEW_$(corner)),$(MODEL_HANDOFF)/$(TOP)_$(corner).lib))
+MODEL_CHECK_RUNS := $(if $(strip $(foreach corner,$(CHECK_CORNERS),$(MODEL_VIEW_$(corner)))),$(MODEL_CHECK),$(MODEL_RUNS))
 
 .PHONY: model-check
 
-model-check: $(HANDOFF)/$(TOP).lef $(call content,scripts/model_check.tcl scripts/model_check.py $(SDC))
+model-check: $(MODEL_HANDOFF)/$(TOP).lef $(call content,scripts/model_check.tcl scripts/model_check.py $(SDC))
 	for view in $(MODEL_VIEWS); do \
 		corner=$${view%%=*}; model=$${view#*=}; out=$(MODEL_CHECK)/$$corner; \
 		mkdir -p $$out; \
-		python3 scripts/model_check.py wrapper --model $$model --netlist $(FINAL)/$(TOP).v --out $$out/wrapper.v; \
-		CHECK_SIDE=block CHECK_CORNER=$$corner CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL)/$(TOP).CORNER.spef \
+		python3 scripts/model_check.py wrapper --model $$model --netlist $(MODEL_FINAL)/$(TOP).v --out $$out/wrapper.v; \
+		CHECK_SIDE=block CHECK_CORNER=$$corner CHECK_DB=$(MODEL_FINAL)/$(TOP).odb CHECK_SPEF=$(MODEL_FINAL)/$(TOP).CORNER.spef \
 			CHECK_REFERENCE=$$out/reference.tsv CHECK_OUT=$$out/block.tsv CHECK_LIKE=$$out/block_like.tsv \
 			$(call pnr,scripts/model_check.tcl,$$out/block.log) || { tail -5 $$out/block.log; exit 1; }; \
 		CHECK_SIDE=wrapper CHECK_CORNER=$$corner CHECK_MODEL=$$model CHECK_WRAPPER=$$out/wrapper.v \
@@ -391,8 +398,8 @@ model-check: $(HANDOFF)/$(TOP).lef $(call content,scripts/model_check.tcl script
 # tables go to runs/.
 SIGNOFF_DIR ?= build/signoff/$(TOP)
 TIMING_PATHS := $(CHECKS)/timing_paths
-TIMING_RUNS = $(if $(filter $(FINAL_DB),$(CHECK_DB)),runs,$(TIMING_PATHS))
-TIMING_SPEF = $(or $(CHECK_SPEF),$(if $(filter $(FINAL_DB),$(CHECK_DB)),$(FINAL)/$(TOP).CORNER.spef))
+TIMING_RUNS = $(if $(filter $(FINAL_DB),$(CHECK_DB)),runs,$(if $(filter $(ECO_DB),$(CHECK_DB)),$(ECO_RUNS),$(TIMING_PATHS)))
+TIMING_SPEF = $(or $(CHECK_SPEF),$(if $(filter $(FINAL_DB) $(ECO_DB),$(CHECK_DB)),$(dir $(CHECK_DB))$(TOP).CORNER.spef))
 SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SRAM_MODES := func shift
 
@@ -401,7 +408,7 @@ SRAM_MODES := func shift
 worst-paths: $(call content,scripts/worst_paths.py)
 	mkdir -p $(TIMING_PATHS)
 	python3 scripts/worst_paths.py $(SIGNOFF_DIR) \
-		--table $(if $(filter build/signoff/$(TOP),$(SIGNOFF_DIR)),runs,$(TIMING_PATHS))/worst_paths.txt
+		--table $(if $(filter build/signoff/$(TOP),$(SIGNOFF_DIR)),runs,$(if $(filter build/signoff/$(TOP)_1_1,$(SIGNOFF_DIR)),$(ECO_RUNS),$(TIMING_PATHS)))/worst_paths.txt
 
 sram-paths: $(call content,scripts/sram_paths.tcl scripts/sram_paths.py $(SDC))
 	mkdir -p $(TIMING_PATHS)
@@ -440,22 +447,23 @@ bench:
 bench-quality:
 	signoff run signoff/$(TOP).toml --only coverage,mutants -j 8 --out build/signoff/quality
 
-# Continuous integration: the test command of the README. The bench's checks and the flow run side by side,
-# 7 and 8 threads.
+# Continuous integration: the test command of the README. The bench's checks of the current release and the 1.0
+# flow through stitching run side by side, 7 and 8 threads.
 ci: model-test
 	$(MAKE) -j 2 ci-bench ci-flow
 
-ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci
+ci-bench: eco-sources
+	signoff run signoff/$(TOP)_1_1.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci
 
-# Sign-off from a clean checkout: every stage, the whole sign-off run in both modes at every corner, the
-# project's own checks and the timing excerpts
-signoff: layout handoff
-	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/$(TOP)
+# Sign-off of release 1.0's layout under its own configuration, with the project's checks and the timing excerpts
+SIGNOFF_FLAGS ?=
+
+signoff-1.0: layout handoff
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 	$(MAKE) -k scan-shift xcheck clock-report capture-window shift-skew worst-paths sram-paths decoder-paths \
 		unit-sizes SCAN_NETLIST=$(FINAL)/$(TOP).v XCHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_SPEF=$(FINAL)/$(TOP).CORNER.spef
 
-.PHONY: cases model-test bench bench-quality ci ci-bench signoff
+.PHONY: cases model-test bench bench-quality ci ci-bench signoff signoff-1.0
 
 # Release 1.1: the detectors' arming-cycle gain (design review M-1) as a functional ECO on the routed 1.0 layout.
 # The RTL and bench changes are patches in eco/ applied to copies, so that nothing here rebuilds a 1.0 stage.
@@ -465,6 +473,7 @@ ECO_RTL_PATCHES := eco/detector_assertion.patch eco/detector_gain.patch
 ECO_BENCH_PATCHES := eco/bench_abort_delay.patch
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_1_1.json"))["files"]))')
 ECO_COMMON := $(BACKEND_COMMON) $(SDC)
+PYTHON_EXE ?= python3
 
 .PHONY: eco-sources eco-synth eco-netlist eco-equivalence eco-place eco-route eco-final eco-gds eco-layout
 
@@ -501,17 +510,14 @@ $(ECO)/netlist/edit.tcl: $(FINAL)/$(TOP).odb $(call content,flow/eco_netlist.py)
 	python3 flow/eco_netlist.py --netlist $(FINAL)/$(TOP).v --lib $(SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
 		--tcl $@ --lists $(ECO)/netlist/lists.tcl --verilog $(ECO)/netlist/$(TOP).v --json $(ECO)/netlist/edit.json
 
-# The edited netlist against the 1.1 RTL, ahead of any layout work
-eco-equivalence: $(ECO)/netlist/edit.tcl $(ECO)/synth/$(TOP).v $(call content,tools/equivalence_inputs.py)
-	rm -rf $(ECO)/eq $(ECO)/stages
-	mkdir -p $(ECO)/eq
-	cp -r $(SYNTH)/stages $(ECO)/stages
-	$(call reference,$(ECO)/eq/ref.v,$(ECO_RTL_FILES),$(ACS_COUNT),$(ECO)/eq/reference.log)
-	python3 tools/equivalence_inputs.py --netlist $(ECO)/netlist/$(TOP).v --folder $(ECO) --inputs eq \
-		--stages stages --lib $(SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $$(realpath $(lib))) \
-		--clock clk_core --clock clk_ctl --clock rx_clk --threads $(THREADS)
-	$(call equivalence,$(ECO),eq.yaml,$(ECO)/eq/equivalence.log)
-	@tail -3 $(ECO)/eq/equivalence.log
+# Equivalence of the ECO's layout with the resynthesized 1.1 RTL, ahead of the whole sign-off run, since an
+# undecided point fails it; and the 1.0 layout against the same RTL, which must fail at the detectors' hold
+# registers alone.
+eco-equivalence: $(ECO)/final/$(TOP).odb $(ECO)/synth/$(TOP).v
+	signoff run signoff/$(TOP)_1_1.toml --only equiv -j 8 --out build/signoff/eco_equiv
+	! signoff run signoff/$(TOP)_1_1.toml --only equiv -j 8 -D layout=$(FINAL) --out build/signoff/eco_equiv_1_0
+	grep -v '^#' build/signoff/eco_equiv_1_0/equiv/points.txt | tee $(ECO)/equiv_1_0_points.txt
+	! grep -v '^#' build/signoff/eco_equiv_1_0/equiv/points.txt | grep -v 'u_stf[0-3]\.held_[iq]'
 
 # Placement of the new cells, routing of the touched nets, and the final database with its parasitics
 eco-place: $(ECO)/place/$(TOP).odb
@@ -553,3 +559,77 @@ $(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).odb $(call content,flow/gds.py)
 		--gds $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
 		$(foreach macro,$(MACROS),--gds $(KIT_REF)/sky130_sram_macros/gds/$(macro).gds) \
 		--work $(ECO)/final/gds --out $@
+
+# Hand-off views of release 1.1, made as for 1.0 from the ECO's layout. The abstract and the constraints must
+# equal 1.0's, since the ECO changes neither the outline, the pins nor the modes. The abstract's pins come in
+# another order from a database read from DEF, so it is compared pin by pin.
+ECO_HANDOFF := $(ECO)/handoff
+
+.PHONY: eco-handoff
+
+eco-handoff: $(ECO_HANDOFF)/$(TOP).lef
+	$(MAKE) model-check MODEL_FINAL=$(ECO)/final MODEL_HANDOFF=$(ECO_HANDOFF)
+
+$(ECO_HANDOFF)/$(TOP).lef: $(ECO)/final/$(TOP).gds $(HANDOFF)/$(TOP).lef $(call content,flow/handoff.tcl \
+		scripts/check_views.py scripts/gds_digest.py scripts/scan_description.py scripts/lef_compare.py \
+		$(BACKEND_COMMON) $(SDC))
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_OUT=$(ECO_HANDOFF) HANDOFF_FINAL=$(ECO)/final HANDOFF_CORNER=$$corner \
+			$(call pnr,flow/handoff.tcl,$(ECO_HANDOFF)/$$corner.log); \
+	done
+	python3 scripts/check_views.py $(foreach corner,$(HANDOFF_CORNERS),--view $(corner)=$(ECO_HANDOFF)/$(TOP)_$(corner).lib) \
+		| tee $(ECO_HANDOFF)/views.txt
+	HANDOFF_OUT=$(ECO_HANDOFF) HANDOFF_FINAL=$(ECO)/final HANDOFF_CORNER= $(call pnr,flow/handoff.tcl,$(ECO_HANDOFF)/abstract.log)
+	cp $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).v $(ECO_HANDOFF)/
+	python3 scripts/gds_digest.py $(ECO_HANDOFF)/$(TOP).gds | tee $(ECO_HANDOFF)/$(TOP).gds.sha256
+	python3 scripts/scan_description.py --chains $(STITCH)/chains.json --netlist $(ECO)/final/$(TOP).v \
+		--out $(ECO_HANDOFF)/$(TOP).scan_chains.txt
+	status=0; for view in $(TOP).func.sdc $(TOP).shift.sdc $(TOP).scan_chains.txt; do \
+		if cmp -s $(HANDOFF)/$$view $(ECO_HANDOFF)/$$view; then echo "$$view: equal to 1.0's"; \
+		else echo "$$view: differs from 1.0's"; status=1; fi; \
+	done > $(ECO_HANDOFF)/equal_to_1_0.txt; \
+	echo "$(TOP).lef: $$(python3 scripts/lef_compare.py $(HANDOFF)/$(TOP).lef $(ECO_HANDOFF)/$(TOP).lef)" \
+		>> $(ECO_HANDOFF)/equal_to_1_0.txt || status=1; \
+	cat $(ECO_HANDOFF)/equal_to_1_0.txt; exit $$status
+	ls -l $(ECO_HANDOFF)
+
+# Sign-off of the current release, 1.1, from a clean checkout: the 1.0 layout that is its start, the ECO, both
+# hand-offs, the whole sign-off run in both modes at every corner, the project's checks on the ECO's layout and
+# their comparison with 1.0's tables. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+.PHONY: eco-layout eco-checks eco-compare
+
+eco-layout: eco-gds runs/$(TOP)_1_1_eco.png
+	python3 scripts/def_compare.py $(FINAL)/$(TOP).def $(ECO)/final/$(TOP).def --table $(ECO_RUNS)/def_compare.txt
+	$(PYTHON_EXE) scripts/gds_compare.py $(FINAL)/$(TOP).gds $(ECO)/final/$(TOP).gds --top $(TOP) \
+		--table $(ECO_RUNS)/gds_compare.txt | grep -v '^  '
+
+signoff: layout handoff eco-layout eco-handoff
+	signoff run signoff/$(TOP)_1_1.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1_1
+	$(MAKE) eco-checks
+
+ECO_CHECK_VARS := CHECK_DB=$(ECO_DB) CHECK_SPEF=$(ECO)/final/$(TOP).CORNER.spef SCAN_NETLIST=$(ECO)/final/$(TOP).v \
+	XCHECK_NETLIST=$(ECO)/final/$(TOP).v XCHECK_RTL="$(ECO_RTL_FILES)" SIGNOFF_DIR=build/signoff/$(TOP)_1_1
+
+eco-checks:
+	$(MAKE) -k scan-shift xcheck clock-report capture-window shift-skew worst-paths sram-paths decoder-paths \
+		$(ECO_CHECK_VARS)
+	$(MAKE) eco-compare
+
+# Each table of the project's checks beside 1.0's
+ECO_TABLES := clock_report.txt capture_window.txt shift_skew.txt worst_paths.txt sram_paths.txt decoder_paths.txt \
+	model_check.txt
+
+eco-compare:
+	for table in $(ECO_TABLES); do \
+		echo "== $$table"; diff runs/$$table $(ECO_RUNS)/$$table | grep '^[<>]' | grep -v 'generated by' || echo "(equal)"; \
+	done > $(ECO_RUNS)/compare_1_0.txt
+	sed -i '1i # generated by make eco-compare: lines of each 1.0 table (<) that differ in release 1.1 (>)' \
+		$(ECO_RUNS)/compare_1_0.txt
+	cat $(ECO_RUNS)/compare_1_0.txt
+
+runs/$(TOP)_1_1_eco.png: $(ECO)/final/$(TOP).odb $(call content,scripts/eco_picture.py)
+	python3 scripts/eco_picture.py --def $(ECO)/final/$(TOP).def --touched $(ECO)/route/touched.txt \
+		--out $(ECO)/final/$(TOP)_eco.ppm
+	$(call shrink,$(ECO)/final/$(TOP)_eco.ppm,$@)

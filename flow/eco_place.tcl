@@ -32,23 +32,23 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_start [lindex [[lindex [$block getRows] 0] getOrigin] 0]
 source build/eco/place/wired.tcl
 
-# Where a new cell belongs: its original's place for a copy, else the middle of the placed cells it connects to
+# Where a new cell belongs: the middle of the placed cells that its output drives, else its original's place
 proc target {inst} {
     global block eco_copied
-    if {[dict exists $eco_copied [$inst getName]]} {
-        return [[$block findInst [dict get $eco_copied [$inst getName]]] getLocation]
-    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach other [[$iterm getNet] getITerms] {
             set peer [$other getInst]
-            if {$peer eq $inst || ![$peer isPlaced]} continue
+            if {$peer eq $inst || ![$peer isPlaced] || ![$other isInputSignal]} continue
             lassign [$peer getLocation] x y
             lappend xs $x
             lappend ys $y
         }
+    }
+    if {![llength $xs]} {
+        return [[$block findInst [dict get $eco_copied [$inst getName]]] getLocation]
     }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
@@ -121,10 +121,12 @@ proc free_place {width tx ty} {
     return $best
 }
 
-# Each new cell takes the place of the fill cells under it
+# Each new cell takes the place of the fill cells under it. Copies go first, so that a gate that drives only
+# copies finds them placed.
 set placed_count 0
 set removed_fill {}
-foreach name $eco_cells {
+set order [concat [dict keys $eco_copied] [lmap name $eco_cells { if {[dict exists $eco_copied $name]} continue; set name }]]
+foreach name $order {
     set inst [$block findInst $name]
     set width [[$inst getMaster] getWidth]
     lassign [target $inst] tx ty

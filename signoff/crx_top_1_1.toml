@@ -3,10 +3,14 @@ include = "signoff/crx_top.common.toml"
 name = "crx_top_1_1"
 design = "design_1_1.json"
 
+# -D layout=build/flow/final times and compares the 1.0 layout under this configuration
+[vars]
+layout = "build/eco/final"
+
 [files]
 synth = "build/eco/synth/crx_top.v"
-def = "build/eco/final/crx_top.def"
-gds = "build/eco/final/crx_top.gds"
+def = "$layout/crx_top.def"
+gds = "$layout/crx_top.gds"
 
 # The start is the 1.0 layout that make rebuilds, as DEF. The ECO adds 43 cells (eco_*) in free sites and reroutes
 # the 47 nets whose pins it changed: the detectors' gain and arm_seen nets, and the outputs of the cells behind the
