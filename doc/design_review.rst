@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and the
 plan. A second review of the plan, again by reading alone, added five cases (R2-1 to R2-5), a simulation probe of the
-frozen design one more (P-1), and reading the surviving mutants another (M-1). Each row below gives the failing case,
+frozen design one more (P-1), and reading the surviving mutants another (M-1). A review of the plan for release 1.1's
+ECO, by reading, added five more (E-1 to E-5). Each row below gives the failing case,
 its severity, the fix now in the design (or the reason for none), and the bench run or flow step that shows it.
 Bench runs are named as in ``design.json`` (``+test=NAME``).
 
@@ -200,8 +201,60 @@ Found from surviving mutants
        the header or payload, or an enable soon after a disable). The probe arm-gain found none of the bench's 102
        armings with a sample. Sweeping the time of an abort command over 100 clk_ctl cycles put a sample into 2
        armings, with the gain one step off, and the next frame was found at the same cycle with the same estimates
-       as with the start gain, also where that sample took the extreme gains 0 and 8. An STF that starts at the
-       arming was not produced.
-     - None in the frozen RTL. The specification fixes detection only to within 8 samples.
-     - None. Mutant 10 of the sign-off draw (the gain left uncleared by the core reset) led to this case. It
-       survives because the first arming after a core reset never meets a sample.
+       as with the start gain, also where that sample took the extreme gains 0 and 8. Probe arm-gain-3 later
+       produced an STF that starts at the arming.
+     - Release 1.1 (an ECO on the 1.0 layout): the hold register takes the start gain in the arming cycle, as the
+       Detector section of *Signal processing* now states (``eco/detector_gain.patch``). Release 1.0 keeps the frozen
+       RTL of 7450a2b.
+     - An assertion in ``crx_stf_detect`` checks the hold register in the cycle after an arming edge with a valid
+       sample. The ``disable`` run's abort now issues 4 clk_ctl cycles later, which puts a sample into u_stf2's
+       arming cycle. With the assertion alone on the 1.0 RTL the run fails at 1,471.87 us, and with the fix every
+       run passes. Probe arm-gain-3 armed a detector on the first STF sample: the same detection time and LTF
+       offset with and without the fix, the frequency estimate 1 unit apart (``runs/arm_gain_probe.rst``). Mutant
+       10 of the sign-off draw led to this case.
+
+Plan of the release 1.1 ECO
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E-1
+     - high
+     - A second RTL tree, or 1.1 files among 1.0's inputs, would rebuild 1.0's stages, so that the ECO's start would
+       not be the released layout.
+     - ``rtl/`` and ``tb/`` stay at 1.0. The RTL and bench changes are patches in ``eco/`` that make applies to
+       copies in ``build/eco``, named by ``design_1_1.json``, and no 1.0 stage has a 1.1 file among its inputs.
+     - ``make signoff`` in a clean clone rebuilds the 1.0 layout first and checks its GDS digest with the dates
+       zeroed against release 1.0's (``runs/release_1_1.rst``).
+   * - E-2
+     - high
+     - A thirteenth bench run, or a bench that reaches into the design, fails the sign-off bench rules.
+     - The check is an assertion in the detector's RTL, and the case comes from a changed time in the existing
+       ``disable`` run.
+     - The sign-off checks design and bench pass on 1.1 with twelve runs.
+   * - E-3
+     - medium
+     - A ``[frozen]`` start given as the router's database can't be read by the check.
+     - The start is the 1.0 DEF that make rebuilds.
+     - The frozen check of ``signoff/crx_top_1_1.toml`` reads it and passes.
+   * - E-4
+     - low
+     - "Every sample of a search at the start gain" is false for gain steps and relaunches.
+     - The Detector section states the rule for the first sample of an armed search, for later samples and for a
+       relaunch.
+     - The assertion checks the first sample only.
+   * - E-5
+     - high
+     - The frozen clock_tree item compares cells, places and sinks, not wires. A rerouted clock branch would pass it,
+       while clk_core's insertion has 135 ps to its cap.
+     - The ECO routes its 90 nets in a copy of the design in which every other net is held as fixed shapes, clock
+       nets with their non-default spacing, and splices only those nets' wires back.
+     - The frozen layers met1 to met4 and their vias pass with only the ECO's nets excepted. The clock report of 1.1
+       stands beside 1.0's to the picosecond (``runs/release_1_1/compare_1_0.txt``).
