@@ -328,7 +328,7 @@ CHECK_RUNS := $(if $(filter $(FINAL_DB),$(CHECK_DB)),runs,$(if $(filter $(ECO_DB
 SHIFT_SKEW_TABLE = $(if $(filter 10,$(SHIFT_SKEW)),$(CHECK_RUNS),$(CHECKS))/shift_skew.txt
 
 clock-report: $(call content,scripts/clock_report.tcl scripts/clock_report.py)
-	mkdir -p $(CHECKS)/clock
+	mkdir -p $(CHECKS)/clock $(CHECK_RUNS)
 	for corner in $(CHECK_CORNERS); do \
 		CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS)/clock/$$corner.tsv \
 			$(call pnr,scripts/clock_report.tcl,$(CHECKS)/clock/$$corner.log) || { tail -5 $(CHECKS)/clock/$$corner.log; exit 1; }; \
@@ -337,7 +337,7 @@ clock-report: $(call content,scripts/clock_report.tcl scripts/clock_report.py)
 		$(foreach corner,$(CHECK_CORNERS),--sinks $(corner)=$(CHECKS)/clock/$(corner).tsv)
 
 capture-window: $(call content,scripts/capture_window.tcl scripts/capture_window.py)
-	mkdir -p $(CHECKS)/capture
+	mkdir -p $(CHECKS)/capture $(CHECK_RUNS)
 	for corner in $(CHECK_CORNERS); do \
 		CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS)/capture/$$corner.tsv \
 			$(call pnr,scripts/capture_window.tcl,$(CHECKS)/capture/$$corner.log) || { tail -5 $(CHECKS)/capture/$$corner.log; exit 1; }; \
@@ -352,7 +352,7 @@ capture-window: $(call content,scripts/capture_window.tcl scripts/capture_window
 SHIFT_SKEW ?= 10
 
 shift-skew: $(call content,scripts/shift_skew.tcl scripts/shift_skew.py $(SDC))
-	mkdir -p $(CHECKS)/shift_skew
+	mkdir -p $(CHECKS)/shift_skew $(CHECK_RUNS)
 	for corner in $(CHECK_CORNERS); do \
 		CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner CHECK_SKEW=$(SHIFT_SKEW) \
 			CHECK_OUT=$(CHECKS)/shift_skew/$$corner.tsv \
@@ -387,6 +387,7 @@ model-check: $(MODEL_HANDOFF)/$(TOP).lef $(call content,scripts/model_check.tcl 
 			CHECK_REFERENCE=$$out/reference.tsv CHECK_OUT=$$out/model.tsv CHECK_LIKE=$$out/model_like.tsv \
 			$(call pnr,scripts/model_check.tcl,$$out/model.log) || { tail -5 $$out/model.log; exit 1; }; \
 	done
+	mkdir -p $(MODEL_CHECK_RUNS)
 	python3 scripts/model_check.py judge --table $(MODEL_CHECK_RUNS)/model_check.txt \
 		$(foreach corner,$(CHECK_CORNERS),--block $(corner)=$(MODEL_CHECK)/$(corner)/block.tsv \
 		--block-like $(corner)=$(MODEL_CHECK)/$(corner)/block_like.tsv \
@@ -406,12 +407,12 @@ SRAM_MODES := func shift
 .PHONY: worst-paths sram-paths decoder-paths
 
 worst-paths: $(call content,scripts/worst_paths.py)
-	mkdir -p $(TIMING_PATHS)
+	mkdir -p $(TIMING_PATHS) $(ECO_RUNS)
 	python3 scripts/worst_paths.py $(SIGNOFF_DIR) \
 		--table $(if $(filter build/signoff/$(TOP),$(SIGNOFF_DIR)),runs,$(if $(filter build/signoff/$(TOP)_1_1,$(SIGNOFF_DIR)),$(ECO_RUNS),$(TIMING_PATHS)))/worst_paths.txt
 
 sram-paths: $(call content,scripts/sram_paths.tcl scripts/sram_paths.py $(SDC))
-	mkdir -p $(TIMING_PATHS)
+	mkdir -p $(TIMING_PATHS) $(TIMING_RUNS)
 	for mode in $(SRAM_MODES); do \
 		for corner in $(SRAM_CORNERS); do \
 			CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(TIMING_SPEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
@@ -424,7 +425,7 @@ sram-paths: $(call content,scripts/sram_paths.tcl scripts/sram_paths.py $(SDC))
 		$(foreach mode,$(SRAM_MODES),$(foreach corner,$(SRAM_CORNERS),--paths $(mode)/$(corner)=$(TIMING_PATHS)/sram_$(corner)_$(mode).tsv))
 
 decoder-paths: $(call content,scripts/decoder_paths.tcl scripts/decoder_paths.py constraints/$(TOP).func.sdc)
-	mkdir -p $(TIMING_PATHS)
+	mkdir -p $(TIMING_PATHS) $(TIMING_RUNS)
 	for corner in $(CHECK_CORNERS); do \
 		CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(TIMING_SPEF) CHECK_CORNER=$$corner CHECK_OUT=$(TIMING_PATHS)/decoder_$$corner.tsv \
 			$(call pnr,scripts/decoder_paths.tcl,$(TIMING_PATHS)/decoder_$$corner.log) \
@@ -514,8 +515,8 @@ $(ECO)/netlist/edit.tcl: $(FINAL)/$(TOP).odb $(call content,flow/eco_netlist.py)
 # undecided point fails it; and the 1.0 layout against the same RTL, which must fail at the detectors' hold
 # registers alone.
 eco-equivalence: $(ECO)/final/$(TOP).odb $(ECO)/synth/$(TOP).v
-	signoff run signoff/$(TOP)_1_1.toml --only equiv -j 8 --out build/signoff/eco_equiv
-	! signoff run signoff/$(TOP)_1_1.toml --only equiv -j 8 -D layout=$(FINAL) --out build/signoff/eco_equiv_1_0
+	signoff run signoff/$(TOP)_1_1.toml --only equiv -j $(THREADS) --out build/signoff/eco_equiv
+	! signoff run signoff/$(TOP)_1_1.toml --only equiv -j $(THREADS) -D layout=$(FINAL) --out build/signoff/eco_equiv_1_0
 	grep -v '^#' build/signoff/eco_equiv_1_0/equiv/points.txt | tee $(ECO)/equiv_1_0_points.txt
 	! grep -v '^#' build/signoff/eco_equiv_1_0/equiv/points.txt | grep -v 'u_stf[0-3]\.held_[iq]'
 
@@ -598,9 +599,10 @@ $(ECO_HANDOFF)/$(TOP).lef: $(ECO)/final/$(TOP).gds $(HANDOFF)/$(TOP).lef $(call 
 # Sign-off of the current release, 1.1, from a clean checkout: the 1.0 layout that is its start, the ECO, both
 # hand-offs, the whole sign-off run in both modes at every corner, the project's checks on the ECO's layout and
 # their comparison with 1.0's tables. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-.PHONY: eco-layout eco-checks eco-compare
+.PHONY: eco-layout eco-checks eco-compare eco-signoff-compare
 
 eco-layout: eco-gds runs/$(TOP)_1_1_eco.png
+	mkdir -p $(ECO_RUNS)
 	python3 scripts/def_compare.py $(FINAL)/$(TOP).def $(ECO)/final/$(TOP).def --table $(ECO_RUNS)/def_compare.txt
 	$(PYTHON_EXE) scripts/gds_compare.py $(FINAL)/$(TOP).gds $(ECO)/final/$(TOP).gds --top $(TOP) \
 		--table $(ECO_RUNS)/gds_compare.txt | grep -v '^  '
@@ -621,7 +623,13 @@ eco-checks:
 ECO_TABLES := clock_report.txt capture_window.txt shift_skew.txt worst_paths.txt sram_paths.txt decoder_paths.txt \
 	model_check.txt
 
+eco-signoff-compare:
+	mkdir -p $(ECO_RUNS)
+	python3 scripts/signoff_compare.py build/signoff/$(TOP)/report.json build/signoff/$(TOP)_1_1/report.json \
+		--table $(ECO_RUNS)/signoff_compare.txt
+
 eco-compare:
+	mkdir -p $(ECO_RUNS)
 	for table in $(ECO_TABLES); do \
 		echo "== $$table"; diff runs/$$table $(ECO_RUNS)/$$table | grep '^[<>]' | grep -v 'generated by' || echo "(equal)"; \
 	done > $(ECO_RUNS)/compare_1_0.txt
