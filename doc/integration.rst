@@ -59,6 +59,18 @@ stage that writes it, what was checked on it and by which run, and what was not 
        checks
      - Capture cycles and test patterns, which the block does not provide
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes four detectors' gain logic by an ECO on the 1.0 layout (43 cells, 90 nets in the detectors'
+part of the die), and ``make signoff`` builds its views the same way into ``build/eco/handoff/``. The outline, the
+pins and the modes are those of 1.0: the abstract equals 1.0's pin for pin (its pins come in another order), and both
+SDC files and the scan chain description equal 1.0's byte for byte. The timing models are written again from the
+ECO's database, one session a corner, and pass the same timing-model check against the ECO's layout
+(``runs/release_1_1/model_check.txt``). The GDS differs from 1.0's only in the detectors' area, with base layers
+changed at the new cells and the fill beside them (``runs/release_1_1/gds_compare.txt``). An SoC that placed 1.0
+can take 1.1's GDS, netlist, SPEF and models in place of 1.0's without changing its floorplan or constraints.
+
 Physical
 --------
 

@@ -4,10 +4,10 @@ source flow/config.tcl
 source flow/corners.tcl
 source flow/timing_report.tcl
 source flow/clock_report.tcl
-set out build/eco/final
+set out [expr {[info exists ::env(ECO_FINISH_OUT)] ? $::env(ECO_FINISH_OUT) : "build/eco/final"}]
 file mkdir $out
 
-read_def build/eco/route/$top.def
+read_def [expr {[info exists ::env(ECO_FINISH_DEF)] ? $::env(ECO_FINISH_DEF) : "build/eco/route/$top.def"}]
 set block [ord::get_db_block]
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
