@@ -607,7 +607,7 @@ eco-layout: eco-gds runs/$(TOP)_1_1_eco.png
 	$(PYTHON_EXE) scripts/gds_compare.py $(FINAL)/$(TOP).gds $(ECO)/final/$(TOP).gds --top $(TOP) \
 		--table $(ECO_RUNS)/gds_compare.txt | grep -v '^  '
 
-signoff: layout handoff eco-layout eco-handoff
+signoff: layout handoff eco-sources eco-synth eco-layout eco-handoff
 	signoff run signoff/$(TOP)_1_1.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1_1
 	$(MAKE) eco-checks
 
