@@ -44,3 +44,11 @@ report_clock_arrival $file {func_ss_100C_1v60 func_ff_n40C_1v95}
 close $file
 report_design_area > $out/area.rpt
 check_antennas -report_file $out/antenna.rpt
+
+# The ECO's wires may not leave a slew, capacitance or fanout limit broken, which 1.0 met everywhere
+set file [open $out/electrical.rpt]
+set violations [regexp -all {VIOLATED} [read $file]]
+close $file
+if {$violations} {
+    error "eco finish: $violations pins over their slew, capacitance or fanout limit, see $out/electrical.rpt"
+}

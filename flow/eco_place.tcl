@@ -32,9 +32,13 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_start [lindex [[lindex [$block getRows] 0] getOrigin] 0]
 source build/eco/place/wired.tcl
 
-# Where a new cell belongs: the middle of the placed cells that its output drives, else its original's place
+# Where a new cell belongs: the middle of the placed cells that its output drives, else its original's place. A
+# buffer that drives a long wire goes beside its driver instead.
 proc target {inst} {
-    global block eco_copied
+    global block eco_copied eco_beside_driver
+    if {[lsearch -exact $eco_beside_driver [$inst getName]] >= 0} {
+        return [[[[[$inst findITerm A] getNet] getFirstOutput] getInst] getLocation]
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
