@@ -254,7 +254,7 @@ Plan of the release 1.1 ECO
      - high
      - The frozen clock_tree item compares cells, places and sinks, not wires. A rerouted clock branch would pass it,
        while clk_core's insertion has 135 ps to its cap.
-     - The ECO routes its 90 nets in a copy of the design in which every other net is held as fixed shapes, clock
+     - The ECO routes its 94 nets in a copy of the design in which every other net is held as fixed shapes, clock
        nets with their non-default spacing, and splices only those nets' wires back.
      - The frozen layers met1 to met4 and their vias pass with only the ECO's nets excepted. The clock report of 1.1
        stands beside 1.0's to the picosecond (``runs/release_1_1/compare_1_0.txt``).

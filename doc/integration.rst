@@ -62,7 +62,7 @@ stage that writes it, what was checked on it and by which run, and what was not 
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 changes four detectors' gain logic by an ECO on the 1.0 layout (43 cells, 90 nets in the detectors'
+Release 1.1 changes four detectors' gain logic by an ECO on the 1.0 layout (47 cells, 94 nets in the detectors'
 part of the die), and ``make signoff`` builds its views the same way into ``build/eco/handoff/``. The outline, the
 pins and the modes are those of 1.0: the abstract equals 1.0's pin for pin (its pins come in another order), and both
 SDC files and the scan chain description equal 1.0's byte for byte. The timing models are written again from the
