@@ -483,3 +483,8 @@ RTL freeze
 The RTL is frozen at commit 7450a2b, the first whose routed layout passed sign-off's timing, layout and deck checks
 (see the run records). After it, an RTL change needs a reason from a report, a review or a failing test, named in its
 commit message.
+
+Release 1.1 changes the detector alone, for design review M-1 and the assertion that fails on the frozen RTL. The
+change and the assertion are patches in ``eco/`` that the build applies to a copy of ``crx_stf_detect.sv``, so
+``rtl/`` stays at the freeze and still builds release 1.0. The layout of 1.1 is an ECO on 1.0's, not a new run of
+the flow.

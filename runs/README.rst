@@ -40,6 +40,10 @@ signoff full9       c3c52cc  whole sign-off      0 (latch)  0      +0.059   0   
 release-3           573ee5f  clean make signoff  0 (latch)  0      +0.059   0          0 (deck)  736,319      release_3
 signoff full10      b2569b4  whole sign-off      0 (latch)  0      +0.059   0          0 (deck)  736,319      signoff
 release-1.0         47fa0a5  make signoff, bars  0 (latch)  0      +0.059   0          0 (deck)  736,319      release_1_0
+probe arm-gain-3    86334d8  RTL bench (probe)   -          -      -        -          -         -            arm_gain_probe
+eco-1.1             7bfef15  ECO, flow timing    +0.380     0      +0.064   0          0         -            eco_1_1
+release-1.1a        9f0e350  clean make signoff  0 (latch)  0      +0.058   0          0 (deck)  736,576      release_1_1
+release-1.1         c154a42  make signoff, bars  0 (latch)  0      +0.058   0          0 (deck)  736,606      release_1_1
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -48,7 +52,6 @@ as they stood after route-3 (9fea83a). Route-3 and the sign-off runs full1 and f
 A setup figure of 0 (latch) is a scan lockup latch that borrows time behind a falling-edge rx capture flop. Every
 flop-to-flop path has positive slack in those runs (clk_core +0.65 ns at ss on route-1's extracted wires).
 
-``signoff.csv`` holds the figures of the last recorded sign-off run, which the sign-off command holds later runs to.
 ``clock_report.txt``, ``capture_window.txt`` and ``shift_skew.txt`` are the project's clock, capture-window and shift-
 skew checks on the final database of full8 (the flow of 5ea2b51) with its extracted parasitics. ``handoff_views.rst``
 records the check of the hand-off timing views. ``release_1.rst`` and ``release_2.rst`` record ``make signoff``
@@ -58,6 +61,15 @@ the release bars on its build, both SIGNOFF PASS with every figure of full10. ``
 ``worst_paths.txt`` and ``sram_paths.txt``), ``decoder_paths.txt`` the decoder-to-frame-output paths, and
 ``model_check.rst`` the hand-off timing models against the block (``model_check.txt``). ``unit_sizes.txt`` gives the
 cells of each unit of the frozen RTL.
+
+Release 1.1: ``eco_1_1.rst`` records the ECO on the 1.0 layout (``crx_top_1_1_eco.png`` is its picture), and
+``release_1_1.rst`` the release run release-1.1, ``make signoff`` from a clean clone of c154a42 and the sign-off
+command with the release bars on its build, and the earlier attempt release-1.1a. ``release_1_1/`` holds the tables of
+the project's checks on 1.1's layout (written by that run), ``release_1_1/baseline/`` those of the 1.0 layout read
+from its DEF, and the comparisons with 1.0 (``compare_1_0.txt``, ``compare_baseline.txt``, ``signoff_compare.txt``,
+``def_compare.txt``, ``gds_compare.txt``). ``arm_gain_probe.rst`` also records the assertion's sweep and probe
+arm-gain-3. ``signoff.csv`` holds the recorded figures of both releases, ``crx_top`` for 1.0 (full10) and
+``crx_top_1_1`` for 1.1 (release-1.1).
 
 Frozen floorplan
 ----------------

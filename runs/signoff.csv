@@ -14,3 +14,18 @@ crx_top,setup_slack_ns,0
 crx_top,synth_cells,67480
 crx_top,timed_endpoints,60577
 crx_top,wire_length_um,2.88912e+06
+crx_top_1_1,bench_symbol_cycles,2367
+crx_top_1_1,cell_area_um2,736606
+crx_top_1_1,core_area_um2,6.11067e+06
+crx_top_1_1,die_area_um2,6.21784e+06
+crx_top_1_1,die_aspect,1.4941
+crx_top_1_1,excepted_endpoints,28616
+crx_top_1_1,exceptions,18
+crx_top_1_1,hold_slack_ns,0.058144
+crx_top_1_1,max_delays_ns,13.333
+crx_top_1_1,period_ns,13.333
+crx_top_1_1,power_mw,120.992
+crx_top_1_1,setup_slack_ns,0
+crx_top_1_1,synth_cells,67177
+crx_top_1_1,timed_endpoints,60577
+crx_top_1_1,wire_length_um,2.89324e+06
