@@ -1,6 +1,14 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit 1155b43 (release 1.1 with its records), with an empty HOME and an empty build
+folder, 15 cores, nothing else running: exit 0 in 12 min 52 s (772 s). Model self-test, then release 1.1's bench
+through the sign-off command (design 14 of 14, bench 17 of 17 with the detector's new assertion and the ``disable``
+run's abort delay, coverage 3 of 3, mutants passed with the same survivors as 1.0), beside the 1.0 flow through
+stitching: the early run on the stitched DEF (sdc, exceptions, constrained, placement), the stitched netlist
+equivalent to the RTL and the floorplan and scan check (25,922 passed, 0 failed). The lock check is not applicable in
+a clone and passes in the working checkout.
+
 ``.ci/run`` in a fresh clone of commit 609216e (release 1.0's content with later documents), with an empty HOME and
 an empty build folder, 15 cores: exit 0 in 18 min 33 s (1,113 s), right after the release run on the same machine.
 Model self-test, design 14 of 14, bench 17 of 17, coverage 3 of 3, mutants passed (26 of 30 over all modules, 16 of
