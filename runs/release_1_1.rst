@@ -7,7 +7,8 @@ layout, and ``signoff/crx_top_1_1.toml`` with the locked limits, a ``[frozen]`` 
 release run, release-1.1 in the run table, is ``make signoff SIGNOFF_FLAGS=--record GDS_DIGEST=<1.0's digest>`` in a
 fresh clone of that commit with an empty build folder, 8 threads on 15 cores, followed by ``signoff run
 signoff/crx_top_1_1.toml --release -j 8`` on the same build (its own ``--out`` folder). The 1.0 configuration was
-signed off again on the same build. Later commits add documents, records and CI settings only.
+signed off again on the same build. Later commits add documents and records, and mend the recipe of the comparison
+tables (205f924), which changes no layout and no sign-off input.
 
 make signoff
 ------------
