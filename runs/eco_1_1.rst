@@ -127,6 +127,21 @@ What failed on the way
   byte comparison with 1.0's. It is compared pin by pin now (``scripts/lef_compare.py``), which a changed pin shape
   fails.
 
+Checks seen failing
+-------------------
+
+Each check that the ECO's scripts make was run once on a bad input:
+
+* the final stage's electrical stop, on release-1.1a's routed DEF without the ``arm_seen`` buffers: "36 pins over
+  their slew, capacitance or fanout limit", exit 1
+* the splice's pin check, on a copy of the routed scratch DEF with one pin taken off ``eco_u_stf2_held_gain_1``:
+  "net eco_u_stf2_held_gain_1 has other pins in the routed scratch DEF", exit 1
+* the abstract's comparison, on a copy of 1.1's LEF with one VDD pin shape moved by 10 nm: "differences: VDD",
+  exit 1; the byte comparison it replaced failed on the real abstract's pin order
+* the netlist edit's own guards stopped twice on the real netlist while it was written, on cells behind the gain
+  that also feed other logic, which led to the copies
+* the equivalence of the 1.0 layout against the 1.1 RTL fails, as ``make eco-equivalence`` requires
+
 A metal-only ECO
 ----------------
 
