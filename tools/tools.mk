@@ -62,3 +62,23 @@ simulate = $(SIM_TOOL) sim $(SIM_OPTIONS) -f $(1) --top $(2) > $(3) 2>&1
 
 # $(call simulate_netlist,FILELIST,TOP,LOG)
 simulate_netlist = $(SIM_TOOL) sim $(NETLIST_SIM_OPTIONS) -f $(1) --top $(2) > $(3) 2>&1
+
+# Release 1.2 runs the layout scripts in a folder of its own, whose build/flow holds 1.2's stages.
+# $(call pnr_in,FOLDER,SCRIPT,LOG)
+pnr_in = cd $(1) && $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(abspath $(3)) $(2) > /dev/null
+
+# Synthesis with inferred clock gates; GATING=analysis gates every enable, for the power analysis.
+# $(call synthesize_gated,OUT,FILES,ACS_COUNT,LOG,GATING)
+synthesize_gated = SYNTH_OUT=$(1) SYNTH_FILES="$(2)" ACS_COUNT=$(3) SYNTH_THREADS=$(THREADS) SYNTH_GATING=$(5) \
+	$(SYNTH_TOOL) tools/synth_1_2.tcl > $(4) 2>&1
+
+# A bench on a gate-level netlist as a two-state program, for long counting runs such as the power analysis's
+# workload. Built in about a second; the workload then runs on one thread.
+# $(call build_netlist_bench,FILELIST,TOP,FOLDER,LOG)
+build_netlist_bench = $(SIM_TOOL) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL '-DUNIT_DELAY=\#0.1' --x-initial unique \
+	--x-assign unique --top-module $(2) --Mdir $(3) -o bench -j $(THREADS) --build-jobs $(THREADS) \
+	--output-groups $(THREADS) -f $(1) > $(4) 2>&1
+
+# $(call run_netlist_bench,FOLDER,PLUSARGS,LOG)
+run_netlist_bench = $(1)/bench +verilator+seed+1 $(2) > $(3) 2>&1
