@@ -65,7 +65,7 @@ simulate_netlist = $(SIM_TOOL) sim $(NETLIST_SIM_OPTIONS) -f $(1) --top $(2) > $
 
 # Release 1.2 runs the layout scripts in a folder of its own, whose build/flow holds 1.2's stages.
 # $(call pnr_in,FOLDER,SCRIPT,LOG)
-pnr_in = cd $(1) && $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(abspath $(3)) $(2) > /dev/null
+pnr_in = env -C $(1) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(abspath $(3)) $(2) > /dev/null
 
 # Synthesis with inferred clock gates; GATING=analysis gates every enable, for the power analysis.
 # $(call synthesize_gated,OUT,FILES,ACS_COUNT,LOG,GATING)
@@ -82,3 +82,6 @@ build_netlist_bench = $(SIM_TOOL) verilate --binary --timing --timescale 1ns/1ps
 
 # $(call run_netlist_bench,FOLDER,PLUSARGS,LOG)
 run_netlist_bench = $(1)/bench +verilator+seed+1 $(2) > $(3) 2>&1
+
+# $(call view_in,FOLDER,SCRIPT,LOG)
+view_in = env -C $(1) QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_splash -exit -log $(abspath $(3)) $(2) > /dev/null
