@@ -248,6 +248,10 @@ handoff: $(HANDOFF)/$(TOP).lef model-check
 
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
+# The released GDS digests (dates zeroed) that a rebuild must give again; empty to skip the comparison
+GDS_DIGEST_1_0 ?= b20dbd74b34e4c9dff1afb55e6bb74e21eb16b3dd6de6b4e0aa9f3aed89876cf
+GDS_DIGEST_1_1 ?= 71c6ffe2030a0b8ef961958ba420238b50395a8ed977b69c4147ce4b6cffd05b
+
 # The timing views are held to the order of their corners (slowest first), since a view that took another
 # corner's delays would hide hold misses at the top.
 $(HANDOFF)/$(TOP).lef: $(FINAL)/$(TOP).gds $(call content,flow/handoff.tcl scripts/check_views.py scripts/gds_digest.py \
@@ -262,7 +266,7 @@ $(HANDOFF)/$(TOP).lef: $(FINAL)/$(TOP).gds $(call content,flow/handoff.tcl scrip
 		| tee $(HANDOFF)/views.txt
 	HANDOFF_CORNER= $(call pnr,flow/handoff.tcl,$(HANDOFF)/abstract.log)
 	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(HANDOFF)/
-	python3 scripts/gds_digest.py $(HANDOFF)/$(TOP).gds $(if $(GDS_DIGEST),--expect $(GDS_DIGEST)) \
+	python3 scripts/gds_digest.py $(HANDOFF)/$(TOP).gds $(if $(GDS_DIGEST_1_0),--expect $(GDS_DIGEST_1_0)) \
 		| tee $(HANDOFF)/$(TOP).gds.sha256
 	python3 scripts/scan_description.py --chains $(STITCH)/chains.json --netlist $(FINAL)/$(TOP).v \
 		--out $(HANDOFF)/$(TOP).scan_chains.txt
@@ -294,6 +298,7 @@ SCAN_REQUIRED := aligned soc_skew
 
 scan-shift: $(call content,scripts/scan_shift.py tb/scan_shift_tb.sv)
 	python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		$(if $(SCAN_TESTBENCH),--testbench $(SCAN_TESTBENCH)) \
 		$(foreach model,$(NETLIST_MODELS),--model $(model)) $(foreach case,$(SCAN_CASES),--case $(case)) \
 		--out $(CHECKS)/scan
 	for case in $(foreach case,$(SCAN_CASES),$(firstword $(subst =, ,$(case)))); do \
@@ -323,7 +328,8 @@ xcheck: $(call content,tb/xcheck_tb.sv)
 # Run on the final database, the tables go to runs/.
 CHECK_DB ?= $(FINAL_DB)
 CHECK_SPEF ?=
-CHECK_RUNS := $(if $(filter $(FINAL_DB),$(CHECK_DB)),runs,$(if $(filter $(ECO_DB),$(CHECK_DB)),$(ECO_RUNS),$(CHECKS)))
+CHECK_RUNS = $(if $(filter $(FINAL_DB),$(CHECK_DB)),runs,$(if $(filter $(ECO_DB),$(CHECK_DB)),$(ECO_RUNS),$(if \
+	$(filter $(R12_DB),$(CHECK_DB)),$(R12_RUNS),$(CHECKS))))
 # The table of the allowed skew on the final database goes to runs/, any other to the checks' folder.
 SHIFT_SKEW_TABLE = $(if $(filter 10,$(SHIFT_SKEW)),$(CHECK_RUNS),$(CHECKS))/shift_skew.txt
 
@@ -369,9 +375,9 @@ MODEL_CHECK := $(CHECKS)/model_check
 # MODEL_FINAL and MODEL_HANDOFF name another layout and its views (release 1.1's, say).
 MODEL_FINAL ?= $(FINAL)
 MODEL_HANDOFF ?= $(HANDOFF)
-MODEL_RUNS := $(if $(filter $(FINAL),$(MODEL_FINAL)),runs,$(ECO_RUNS))
+MODEL_RUNS = $(if $(filter $(FINAL),$(MODEL_FINAL)),runs,$(if $(filter $(F12)/recover,$(MODEL_FINAL)),$(R12_RUNS),$(ECO_RUNS)))
 MODEL_VIEWS := $(foreach corner,$(CHECK_CORNERS),$(corner)=$(or $(MODEL_VIEW_$(corner)),$(MODEL_HANDOFF)/$(TOP)_$(corner).lib))
-MODEL_CHECK_RUNS := $(if $(strip $(foreach corner,$(CHECK_CORNERS),$(MODEL_VIEW_$(corner)))),$(MODEL_CHECK),$(MODEL_RUNS))
+MODEL_CHECK_RUNS = $(if $(strip $(foreach corner,$(CHECK_CORNERS),$(MODEL_VIEW_$(corner)))),$(MODEL_CHECK),$(MODEL_RUNS))
 
 .PHONY: model-check
 
@@ -399,17 +405,19 @@ model-check: $(MODEL_HANDOFF)/$(TOP).lef $(call content,scripts/model_check.tcl 
 # tables go to runs/.
 SIGNOFF_DIR ?= build/signoff/$(TOP)
 TIMING_PATHS := $(CHECKS)/timing_paths
-TIMING_RUNS = $(if $(filter $(FINAL_DB),$(CHECK_DB)),runs,$(if $(filter $(ECO_DB),$(CHECK_DB)),$(ECO_RUNS),$(TIMING_PATHS)))
-TIMING_SPEF = $(or $(CHECK_SPEF),$(if $(filter $(FINAL_DB) $(ECO_DB),$(CHECK_DB)),$(dir $(CHECK_DB))$(TOP).CORNER.spef))
+TIMING_RUNS = $(if $(filter $(FINAL_DB),$(CHECK_DB)),runs,$(if $(filter $(ECO_DB),$(CHECK_DB)),$(ECO_RUNS),$(if \
+	$(filter $(R12_DB),$(CHECK_DB)),$(R12_RUNS),$(TIMING_PATHS))))
+TIMING_SPEF = $(or $(CHECK_SPEF),$(if $(filter $(FINAL_DB) $(ECO_DB) $(R12_DB),$(CHECK_DB)),$(dir $(CHECK_DB))$(TOP).CORNER.spef))
 SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SRAM_MODES := func shift
 
 .PHONY: worst-paths sram-paths decoder-paths
 
 worst-paths: $(call content,scripts/worst_paths.py)
-	mkdir -p $(TIMING_PATHS) $(ECO_RUNS)
+	mkdir -p $(TIMING_PATHS) $(ECO_RUNS) $(R12_RUNS)
 	python3 scripts/worst_paths.py $(SIGNOFF_DIR) \
-		--table $(if $(filter build/signoff/$(TOP),$(SIGNOFF_DIR)),runs,$(if $(filter build/signoff/$(TOP)_1_1,$(SIGNOFF_DIR)),$(ECO_RUNS),$(TIMING_PATHS)))/worst_paths.txt
+		--table $(if $(filter build/signoff/$(TOP),$(SIGNOFF_DIR)),runs,$(if $(filter build/signoff/$(TOP)_1_1,$(SIGNOFF_DIR)),$(ECO_RUNS),$(if \
+		$(filter build/signoff/$(TOP)_1_2,$(SIGNOFF_DIR)),$(R12_RUNS),$(TIMING_PATHS))))/worst_paths.txt
 
 sram-paths: $(call content,scripts/sram_paths.tcl scripts/sram_paths.py $(SDC))
 	mkdir -p $(TIMING_PATHS) $(TIMING_RUNS)
@@ -448,13 +456,13 @@ bench:
 bench-quality:
 	signoff run signoff/$(TOP).toml --only coverage,mutants -j 8 --out build/signoff/quality
 
-# Continuous integration: the test command of the README. The bench's checks of the current release and the 1.0
-# flow through stitching run side by side, 7 and 8 threads.
+# Continuous integration: the test command of the README. The bench's checks of the current release and 1.2's
+# flow through stitching with its checks run side by side, 7 and 8 threads.
 ci: model-test
-	$(MAKE) -j 2 ci-bench ci-flow
+	$(MAKE) -j 2 ci-bench ci-flow-1.2
 
 ci-bench: eco-sources
-	signoff run signoff/$(TOP)_1_1.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci
+	signoff run signoff/$(TOP)_1_2.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci
 
 # Sign-off of release 1.0's layout under its own configuration, with the project's checks and the timing excerpts
 SIGNOFF_FLAGS ?=
@@ -584,7 +592,8 @@ $(ECO_HANDOFF)/$(TOP).lef: $(ECO)/final/$(TOP).gds $(HANDOFF)/$(TOP).lef $(call 
 		| tee $(ECO_HANDOFF)/views.txt
 	HANDOFF_OUT=$(ECO_HANDOFF) HANDOFF_FINAL=$(ECO)/final HANDOFF_CORNER= $(call pnr,flow/handoff.tcl,$(ECO_HANDOFF)/abstract.log)
 	cp $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).v $(ECO_HANDOFF)/
-	python3 scripts/gds_digest.py $(ECO_HANDOFF)/$(TOP).gds | tee $(ECO_HANDOFF)/$(TOP).gds.sha256
+	python3 scripts/gds_digest.py $(ECO_HANDOFF)/$(TOP).gds $(if $(GDS_DIGEST_1_1),--expect $(GDS_DIGEST_1_1)) \
+		| tee $(ECO_HANDOFF)/$(TOP).gds.sha256
 	python3 scripts/scan_description.py --chains $(STITCH)/chains.json --netlist $(ECO)/final/$(TOP).v \
 		--out $(ECO_HANDOFF)/$(TOP).scan_chains.txt
 	status=0; for view in $(TOP).func.sdc $(TOP).shift.sdc $(TOP).scan_chains.txt; do \
@@ -607,7 +616,7 @@ eco-layout: eco-gds runs/$(TOP)_1_1_eco.png
 	$(PYTHON_EXE) scripts/gds_compare.py $(FINAL)/$(TOP).gds $(ECO)/final/$(TOP).gds --top $(TOP) \
 		--table $(ECO_RUNS)/gds_compare.txt | grep -v '^  '
 
-signoff: layout handoff eco-sources eco-synth eco-layout eco-handoff
+signoff-1.1: layout handoff eco-sources eco-synth eco-layout eco-handoff
 	signoff run signoff/$(TOP)_1_1.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1_1
 	$(MAKE) eco-checks
 
@@ -703,6 +712,113 @@ $(F12)/synth/$(TOP).v: $(R12)/.root $(ECO)/rtl/crx_stf_detect.sv $(VIEWS)/.done 
 	grep 'clock gates for' $(F12)/synth/synth.log | sed 's/^Note: //' > $(F12)/synth/gating.txt
 	@echo "synthesis of 1.2: $$(cat $(F12)/synth/cells.txt) cells; $$(cat $(F12)/synth/gating.txt)"
 
+# Floorplan: 1.0's plan, sized from 1.0's synthesis, so that the outline, SRAMs, grid and pins are 1.1's
+$(F12)/floorplan/plan.tcl: $(F12)/synth/$(TOP).v $(FLOORPLAN)/plan.tcl $(call content,flow/floorplan.py)
+	mkdir -p $(F12)/floorplan
+	python3 flow/floorplan.py --area $(SYNTH)/area.json --netlist $(F12)/synth/$(TOP).v \
+		$(foreach lef,$(MACRO_LEFS),--lef $(lef)) --tcl $@ --json $(F12)/floorplan/plan.json
+	cmp $(F12)/floorplan/plan.json $(FLOORPLAN)/plan.json
+
+$(F12)/floorplan/$(TOP).odb: $(F12)/floorplan/plan.tcl $(call content,flow/floorplan.tcl flow/pdn.tcl $(SDC) $(R12_COMMON))
+	$(call pnr_in,$(R12),flow/floorplan.tcl,$(F12)/floorplan/floorplan.log)
+
+# Scan flops, and every clock gate's test enable on scan_en
+$(F12)/scan/$(TOP).odb: $(F12)/floorplan/$(TOP).odb $(call content,flow/scan_swap.tcl flow_1_2/gate_test_enable.tcl $(R12_COMMON))
+	mkdir -p $(F12)/scan
+	$(call pnr_in,$(R12),flow/scan_swap.tcl,$(F12)/scan/scan.log)
+	$(call pnr_in,$(R12),flow_1_2/gate_test_enable.tcl,$(F12)/scan/gate_test_enable.log)
+	cat $(F12)/scan/gate_test_enable.txt
+
+$(F12)/gplace/$(TOP).odb: $(F12)/scan/$(TOP).odb $(call content,flow/global_place.tcl flow/clock_trace.tcl $(SDC) $(R12_COMMON))
+	mkdir -p $(F12)/gplace
+	$(call pnr_in,$(R12),flow/global_place.tcl,$(F12)/gplace/gplace.log)
+
+$(F12)/stitch/chains.tcl: $(F12)/gplace/$(TOP).odb $(call content,flow/scan_chains.py)
+	mkdir -p $(F12)/stitch
+	python3 flow/scan_chains.py --flops $(F12)/gplace/flops.tsv --enable $(F12)/gplace/scan_enable.tsv \
+		--plan $(F12)/floorplan/plan.json --chains 8 --cluster 200 --fanout 24 \
+		--leaf-cell sky130_fd_sc_hd__buf_4 --trunk-cell sky130_fd_sc_hd__buf_8 --tcl $@ --json $(F12)/stitch/chains.json
+
+$(F12)/stitch/$(TOP).odb: $(F12)/stitch/chains.tcl $(call content,flow/stitch.tcl $(R12_COMMON))
+	$(call pnr_in,$(R12),flow/stitch.tcl,$(F12)/stitch/stitch.log)
+
+place-1.2: $(F12)/place/$(TOP).odb
+
+# Detailed placement, then the wide banks of the inferred gates shared out between copies of their gate
+$(F12)/place/$(TOP).odb: $(F12)/stitch/$(TOP).odb $(call content,flow/place.tcl flow_1_2/gate_banks.tcl $(SDC) $(R12_COMMON))
+	mkdir -p $(F12)/place
+	$(call pnr_in,$(R12),flow/place.tcl,$(F12)/place/place.log)
+	@column -t $(F12)/place/summary.txt
+	$(call pnr_in,$(R12),flow_1_2/gate_banks.tcl,$(F12)/place/gate_banks.log)
+	@tail -1 $(F12)/place/gate_banks.log
+
+# Checks of 1.2's flow through placement: constraints in both modes, the early sign-off, equivalence of the
+# stitched netlist with the RTL (the gating's hints guide the proof), the floorplan and the clock gates' pins
+checks-1.2: $(F12)/stitch/$(TOP).odb $(call content,flow/checks.tcl)
+	mkdir -p $(F12)/check
+	for mode in func shift; do \
+		CHECK_STAGE=stitch CHECK_MODE=$$mode $(call pnr_in,$(R12),flow/checks.tcl,$(F12)/check/$$mode.log) \
+			|| { cat $(F12)/check/$$mode.rpt; exit 1; }; \
+		cat $(F12)/check/$$mode.rpt; \
+	done
+
+early-1.2: $(F12)/stitch/$(TOP).odb
+	signoff run signoff/$(TOP)_1_2.toml --early $(F12)/stitch/$(TOP).def --out build/signoff/early_1_2
+
+equivalence-1.2: $(F12)/stitch/$(TOP).odb $(call content,tools/equivalence_inputs.py)
+	rm -rf $(F12)/eq
+	mkdir -p $(F12)/eq
+	$(call reference,$(F12)/eq/ref.v,$(R12_RTL_FILES),$(ACS_COUNT),$(F12)/eq/reference.log)
+	python3 tools/equivalence_inputs.py --netlist $(F12)/stitch/$(TOP).v --folder $(F12) --inputs eq \
+		--stages synth/hints --lib $(SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $$(realpath $(lib))) \
+		--clock clk_core --clock clk_ctl --clock rx_clk --threads $(THREADS)
+	$(call equivalence,$(F12),eq.yaml,$(F12)/eq/equivalence.log)
+	@tail -3 $(F12)/eq/equivalence.log
+
+check-floorplan-1.2: $(F12)/stitch/$(TOP).odb $(call content,scripts/check_floorplan.py)
+	python3 scripts/check_floorplan.py --def $(F12)/stitch/$(TOP).def --plan $(F12)/floorplan/plan.json \
+		--chains $(F12)/stitch/chains.json --flops $(F12)/gplace/flops.tsv --settings flow/config.tcl \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
+
+# Every clock gate's test enable reaches scan_en, and no gate is clocked through another
+GATE_CHECK_NETLIST ?= $(F12)/stitch/$(TOP).v
+
+gate-check-1.2: $(call content,scripts/clock_gate_check.py)
+	python3 scripts/clock_gate_check.py $(GATE_CHECK_NETLIST)
+
+ci-flow-1.2: checks-1.2 early-1.2 equivalence-1.2 check-floorplan-1.2 gate-check-1.2
+
+# Clock trees: 1.0's trunk, H-tree and unit-gate drivers, with each inferred gate planned as a leaf below its tap
+$(F12)/cts/sinks.tsv: $(F12)/place/$(TOP).odb $(call content,flow/clock_sinks.tcl flow_1_2/clock_sinks.tcl $(R12_COMMON))
+	mkdir -p $(F12)/cts
+	$(call pnr_in,$(R12),flow_1_2/clock_sinks.tcl,$(F12)/cts/sinks.log)
+
+$(F12)/cts/trunk.tcl: $(F12)/cts/sinks.tsv $(call content,flow/clock_trunk.py flow_1_2/gate_taps.py)
+	python3 flow/clock_trunk.py --sinks $< --plan $(F12)/floorplan/plan.json --tcl $(F12)/cts/trunk_1_0.tcl \
+		--json $(F12)/cts/trunk.json
+	python3 flow_1_2/gate_taps.py --trunk $(F12)/cts/trunk_1_0.tcl --sinks $< --gates $(F12)/cts/gate_sinks.tsv --tcl $@
+
+$(F12)/cts/$(TOP).odb: $(F12)/cts/trunk.tcl $(call content,flow/cts.tcl flow_1_2/cts.tcl flow/clock_balance.tcl $(BACKEND_COMMON) \
+		$(R12_COMMON) $(SDC))
+	$(call pnr_in,$(R12),flow_1_2/cts.tcl,$(F12)/cts/cts.log)
+	@cat $(F12)/cts/clocks_tree.rpt
+
+$(F12)/repair/$(TOP).odb: $(F12)/cts/$(TOP).odb $(call content,flow/repair.tcl $(BACKEND_COMMON) $(R12_COMMON) $(SDC))
+	mkdir -p $(F12)/repair
+	$(call pnr_in,$(R12),flow/repair.tcl,$(F12)/repair/repair.log)
+	@column -t $(F12)/repair/summary.txt
+
+$(F12)/route/$(TOP).odb: $(F12)/repair/$(TOP).odb $(call content,flow/route.tcl flow/clock_eco.tcl flow/clock_balance.tcl \
+		$(BACKEND_COMMON) $(R12_COMMON) $(SDC))
+	mkdir -p $(F12)/route
+	$(call pnr_in,$(R12),flow/route.tcl,$(F12)/route/route.log)
+	@column -t $(F12)/route/global_summary.txt
+	@cat $(F12)/route/clock_eco.rpt
+
+$(F12)/final/$(TOP).odb: $(F12)/route/$(TOP).odb $(call content,flow/finish.tcl $(BACKEND_COMMON) $(R12_COMMON) $(SDC))
+	mkdir -p $(F12)/final
+	$(call pnr_in,$(R12),flow/finish.tcl,$(F12)/final/finish.log)
+	@column -t $(F12)/final/summary.txt
 
 # Power analysis before the change: release 1.1's power by class, unit and register bank from its sign-off run,
 # with the enable of every bank counted in the workload on a synthesis that gates every enable it finds
@@ -732,3 +848,129 @@ power-analysis: $(F12)/analysis/$(TOP).v $(F12)/synth/$(TOP).v eco-sources $(cal
 		--limits signoff/$(TOP).limits.toml --liberty $(TT_LIB) $(foreach lib,$(MACRO_TT_LIBS),--macro-liberty $(lib)) \
 		--registers $(F12)/analysis/registers.tsv --release-registers $(F12)/synth/registers.tsv \
 		--gates $(POWER)/gates.tsv --counts $(POWER)/gate_counts.txt --run-log $(POWER)/workload.log --out runs/power_1_1
+
+# Sizing recovery on the routed layout, and its final database, DEF, netlist and parasitics
+recover-1.2: $(F12)/recover/$(TOP).odb
+
+$(F12)/recover/$(TOP).odb: $(F12)/final/$(TOP).odb $(call content,flow_1_2/recover.tcl flow/eco_finish.tcl $(BACKEND_COMMON) \
+		$(R12_COMMON) $(SDC))
+	rm -rf $(F12)/recover
+	mkdir -p $(F12)/recover
+	$(call pnr_in,$(R12),flow_1_2/recover.tcl,$(F12)/recover/recover.log)
+	ECO_FINISH_DEF=build/flow/recover/routed.def ECO_FINISH_OUT=build/flow/recover \
+		$(call pnr_in,$(R12),flow/eco_finish.tcl,$(F12)/recover/finish.log)
+	@column -t $(F12)/recover/recovered.txt $(F12)/recover/summary.txt
+
+$(F12)/recover/$(TOP).gds: $(F12)/recover/$(TOP).odb $(call content,flow/gds.py)
+	python3 flow/gds.py --def $(F12)/recover/$(TOP).def --top $(TOP) --platform $(FLOW_HOME)/platforms/sky130hd \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
+		--gds $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+		$(foreach macro,$(MACROS),--gds $(KIT_REF)/sky130_sram_macros/gds/$(macro).gds) \
+		--work $(F12)/recover/gds --out $@
+
+runs/$(TOP)_1_2_routed.png: $(F12)/recover/$(TOP).odb $(call content,flow_1_2/image.tcl)
+	$(call view_in,$(R12),flow_1_2/image.tcl,$(F12)/recover/image.log)
+	$(call shrink,$(F12)/recover/$(TOP)_routed.png,$@)
+
+# Hand-off views of release 1.2, made as for 1.0 from the recovered layout. The drop-in contract with 1.1: the
+# abstract equal to 1.1's pin by pin and true of the 1.2 GDS, the written constraints equal to 1.1's with the
+# reference registers set aside (a new tree moves them), and the source constraints untouched.
+R12_HANDOFF := $(R12)/handoff
+R12_RUNS := runs/release_1_2
+R12_DB := $(F12)/recover/$(TOP).odb
+RELEASE_1_1 := c154a42
+
+.PHONY: handoff-1.2 layout-1.2
+
+layout-1.2: $(F12)/recover/$(TOP).gds runs/$(TOP)_1_2_routed.png
+
+handoff-1.2: $(R12_HANDOFF)/$(TOP).lef
+	$(MAKE) model-check MODEL_FINAL=$(F12)/recover MODEL_HANDOFF=$(R12_HANDOFF)
+
+$(R12_HANDOFF)/$(TOP).lef: $(F12)/recover/$(TOP).gds $(ECO_HANDOFF)/$(TOP).lef $(call content,flow/handoff.tcl \
+		scripts/check_views.py scripts/gds_digest.py scripts/scan_description.py scripts/lef_compare.py \
+		scripts/lef_gds_check.py scripts/sdc_compare.py $(BACKEND_COMMON) $(SDC))
+	rm -rf $(R12_HANDOFF)
+	mkdir -p $(R12_HANDOFF)
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_OUT=$(R12_HANDOFF) HANDOFF_FINAL=$(F12)/recover HANDOFF_CORNER=$$corner \
+			$(call pnr,flow/handoff.tcl,$(R12_HANDOFF)/$$corner.log); \
+	done
+	python3 scripts/check_views.py $(foreach corner,$(HANDOFF_CORNERS),--view $(corner)=$(R12_HANDOFF)/$(TOP)_$(corner).lib) \
+		| tee $(R12_HANDOFF)/views.txt
+	HANDOFF_OUT=$(R12_HANDOFF) HANDOFF_FINAL=$(F12)/recover HANDOFF_CORNER= $(call pnr,flow/handoff.tcl,$(R12_HANDOFF)/abstract.log)
+	cp $(F12)/recover/$(TOP).gds $(F12)/recover/$(TOP).v $(R12_HANDOFF)/
+	python3 scripts/gds_digest.py $(R12_HANDOFF)/$(TOP).gds | tee $(R12_HANDOFF)/$(TOP).gds.sha256
+	python3 scripts/scan_description.py --chains $(F12)/stitch/chains.json --netlist $(F12)/recover/$(TOP).v \
+		--out $(R12_HANDOFF)/$(TOP).scan_chains.txt
+	status=0; \
+	for view in $(TOP).func.sdc $(TOP).shift.sdc; do \
+		found=$$(python3 scripts/sdc_compare.py $(ECO_HANDOFF)/$$view $(R12_HANDOFF)/$$view) || status=1; \
+		echo "$$view against 1.1's: $$(echo "$$found" | tail -1)"; \
+	done > $(R12_HANDOFF)/drop_in.txt; \
+	found=$$(python3 scripts/lef_compare.py $(ECO_HANDOFF)/$(TOP).lef $(R12_HANDOFF)/$(TOP).lef) || status=1; \
+	echo "$(TOP).lef against 1.1's: $$found" >> $(R12_HANDOFF)/drop_in.txt; \
+	found=$$($(PYTHON_EXE) scripts/lef_gds_check.py $(R12_HANDOFF)/$(TOP).lef $(R12_HANDOFF)/$(TOP).gds) || status=1; \
+	echo "$(TOP).lef against the 1.2 GDS: $$found" >> $(R12_HANDOFF)/drop_in.txt; \
+	for file in $(SDC); do \
+		if git diff --quiet $(RELEASE_1_1) -- $$file; then echo "$$file: equal to release 1.1's"; \
+		else echo "$$file: differs from release 1.1's"; status=1; fi; \
+	done >> $(R12_HANDOFF)/drop_in.txt; \
+	cat $(R12_HANDOFF)/drop_in.txt; exit $$status
+	ls -l $(R12_HANDOFF)
+
+# Sign-off of release 1.2 from a clean checkout: the 1.0 layout and 1.1's ECO with their digests, 1.2's layout and
+# hand-off, the whole sign-off run in both modes at every corner, the project's checks on the recovered layout and
+# their comparison with 1.1's tables. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+.PHONY: signoff-1.1 checks-final-1.2 compare-1.2 power-1.2 signoff-compare-1.2
+
+R12_CHECK_VARS := CHECK_DB=$(R12_DB) CHECK_SPEF=$(F12)/recover/$(TOP).CORNER.spef SCAN_NETLIST=$(F12)/recover/$(TOP).v \
+	SCAN_CHAINS=$(F12)/stitch/chains.json SCAN_TESTBENCH=$(R12)/tb/scan_shift_tb.sv XCHECK_NETLIST=$(F12)/recover/$(TOP).v \
+	XCHECK_RTL="$(R12_RTL_FILES)" SIGNOFF_DIR=build/signoff/$(TOP)_1_2 GATE_CHECK_NETLIST=$(F12)/recover/$(TOP).v
+
+signoff: layout handoff eco-sources eco-synth eco-layout eco-handoff layout-1.2 handoff-1.2
+	signoff run signoff/$(TOP)_1_2.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1_2
+	$(MAKE) checks-final-1.2
+
+# The scan shift testbench starts from a reset with scan_en low, so that every channel is disabled and every
+# gate's functional enable is low when shifting begins: only the test enable then brings the scan clock through.
+$(R12)/tb/scan_shift_tb.sv: $(call content,tb/scan_shift_tb.sv eco/scan_shift_reset.patch)
+	rm -rf $(R12)/tb
+	mkdir -p $(R12)/tb
+	cp tb/scan_shift_tb.sv $(R12)/tb/
+	patch -s -d $(R12) -p1 < eco/scan_shift_reset.patch
+
+checks-final-1.2: $(R12)/tb/scan_shift_tb.sv
+	$(MAKE) -k scan-shift xcheck clock-report capture-window shift-skew worst-paths sram-paths decoder-paths \
+		gate-check-1.2 $(R12_CHECK_VARS)
+	$(MAKE) power-1.2
+	$(MAKE) compare-1.2
+
+# Power of 1.2 by class and unit from its sign-off run, beside 1.1's
+power-1.2: $(call content,scripts/power_analysis.py)
+	test -f build/signoff/$(TOP)_1_2/report.json || { echo "no sign-off run of release 1.2"; exit 1; }
+	python3 scripts/power_analysis.py table --split-only --run-name release-1.2 --label "release 1.2" \
+		--signoff build/signoff/$(TOP)_1_2 --netlist $(F12)/recover/$(TOP).v --limits signoff/$(TOP).limits.toml \
+		--liberty $(TT_LIB) $(foreach lib,$(MACRO_TT_LIBS),--macro-liberty $(lib)) --out $(R12_RUNS)/power
+	python3 scripts/power_analysis.py compare --split runs/power_1_1 --name 1.1 --split $(R12_RUNS)/power --name 1.2 \
+		--out $(R12_RUNS) --table power_compare.txt
+
+# Each table of the project's checks beside 1.1's
+R12_TABLES := clock_report.txt capture_window.txt shift_skew.txt worst_paths.txt sram_paths.txt decoder_paths.txt \
+	model_check.txt
+
+compare-1.2:
+	mkdir -p $(R12_RUNS)
+	for table in $(R12_TABLES); do \
+		echo "== $$table"; lines=$$(diff $(ECO_RUNS)/$$table $(R12_RUNS)/$$table | grep '^[<>]' | grep -v 'generated by' || true); \
+		echo "$${lines:-(equal)}"; \
+	done > $(R12_RUNS)/compare_1_1.txt
+	sed -i '1i # generated by make compare-1.2: lines of each 1.1 table (<) that differ in release 1.2 (>)' \
+		$(R12_RUNS)/compare_1_1.txt
+	cat $(R12_RUNS)/compare_1_1.txt
+
+# The sign-off figures of 1.2 beside 1.1's, once both have run in this build
+signoff-compare-1.2:
+	mkdir -p $(R12_RUNS)
+	python3 scripts/signoff_compare.py build/signoff/$(TOP)_1_1/report.json build/signoff/$(TOP)_1_2/report.json \
+		--table $(R12_RUNS)/signoff_compare.txt

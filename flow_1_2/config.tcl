@@ -20,6 +20,10 @@ set clock_gate_max_bits 8
 # Registers that get no inferred gate (design review PR-2): the rx_clk domain (capture flops, deserializer,
 # FIFO write side), the synchronizers, and every register already clocked by a unit gate. The last are also
 # kept out by module (a gate of the same module), and the netlist check counts gates behind gates.
+#
+# The control interface's write capture (u_csr.access_*) loads straight from the AXI4-Lite inputs, which the shift
+# constraints bound by a maximum delay from the port. A gate's enable pin takes no such bound, so its check would
+# be left unconstrained in shift mode; these 36 registers of clk_ctl keep their multiplexers.
 set clock_gate_except {
-    u_capture.* u_rx_fifo.* u_rx_reset_sync.* *sync*
+    u_capture.* u_rx_fifo.* u_rx_reset_sync.* *sync* u_csr.access_*
 }
