@@ -19,7 +19,7 @@ PHYSICAL_CELL = re.compile(r"^sky130_fd_sc_hd__(diode|decap|fill|tapvpwrvgnd|con
 UNITS = ["u_pfb", "u_chan_fft", "u_bin_power", "u_ddc", "u_stf0", "u_stf1", "u_stf2", "u_stf3", "u_symbuf",
          "u_sched", "u_fft", "u_eq", "u_demap", "u_vit", "u_frame_out", "u_csr", "u_capture", "u_rx_fifo",
          "u_rx_reset_sync"]
-TRUNK = re.compile(r"^clock_(root|trunk_|centre_|quarter_|gates_|tap_|pad|sram_)")
+TRUNK = re.compile(r"^clock_(root|trunk_|centre_|quarter_|gates_\d|tap_\d+$|pad|sram_)")
 SCAN = re.compile(r"^(scan_enable_|scan_en_|scan_out)")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\((.*?)\);", re.M | re.S)
@@ -714,7 +714,13 @@ def mw(watts):
 
 
 def table(args):
-    command = "scripts/power_analysis.py table, from the release-1.1 sign-off run and the analysis synthesis"
+    if args.split_only:
+        command = f"scripts/power_analysis.py table --split-only, from the {args.run_name} sign-off run"
+    else:
+        command = f"scripts/power_analysis.py table, from the {args.run_name} sign-off run and the analysis synthesis"
+        for option in ("registers", "release_registers", "gates", "counts", "run_log"):
+            if getattr(args, option) is None:
+                fail(f"--{option.replace('_', '-')} is needed without --split-only")
     report = read_report(Path(args.signoff) / "report.json")
     power = read_instances(Path(args.signoff) / "power" / "instances.tsv")
     groups = read_groups(Path(args.signoff) / "power" / "clocks.log")
@@ -821,7 +827,7 @@ def table(args):
                  mw(all_total), f"{report['power_mw']:.3f}", f"{(all_total - report['power_mw'] / 1e3) * 1e3:+.3f}"])
     moves = [[f"{before} -> {after}", count, mw(moved_power[(before, after)])]
              for (before, after), count in sorted(moved.items())]
-    writer.write("classes.txt", f"Power of release 1.1 by class, mW (workload {report['workload_ns'] / 1e6:.3f} ms, "
+    writer.write("classes.txt", f"Power of {args.label} by class, mW (workload {report['workload_ns'] / 1e6:.3f} ms, "
                                 "corner tt_025C_1v80)", [
         ("", ["class", "cells", "internal", "switching", "leakage", "stated", "total", "sign-off", "ours-run"], rows,
          ["",
@@ -846,7 +852,7 @@ def table(args):
                     + [mw(leakage_by_unit[unit]), mw(sum(values.values()))])
     rows.append(["total", sum(cells_by_unit.values())] + [mw(sum(by_unit[u][key] for u in by_unit)) for key in classes]
                 + [mw(sum(leakage_by_unit.values())), mw(sum(sum(v.values()) for v in by_unit.values()))])
-    writer.write("units.txt", "Power of release 1.1 by unit and class, mW", [
+    writer.write("units.txt", f"Power of {args.label} by unit and class, mW", [
         ("", ["unit", "cells", "clock", "sequential", "combinational", "macro", "leakage", "total"], rows,
          ["",
           "Registers, SRAMs and the unit gates carry their unit in their name. A clock buffer goes to the unit",
@@ -855,6 +861,10 @@ def table(args):
           "registers that its output reaches first, or if it reaches none (port buffers), most of those that",
           "reach it. Ties go to the unit earlier in this table. Antenna diodes follow their net's driver.",
           "Leakage is also inside the class columns."])])
+
+    if args.split_only:
+        print(f"power {report['power_mw']:.3f} mW; tables in {args.out}")
+        return
 
     # registers of the routed netlist, by source name
     routed = {}
@@ -1224,6 +1234,82 @@ def table(args):
     print(f"tables in {args.out}")
 
 
+def read_split(folder):
+    """Totals by class and by unit from the tables of a split."""
+    tables = {}
+    for name, columns in (("classes.txt", 9), ("units.txt", 8)):
+        path = Path(folder) / name
+        need(path)
+        lines = path.read_text().splitlines()
+        rows = {}
+        header = None
+        for line in lines[2:]:
+            if not line.strip():
+                if header:
+                    break
+                continue
+            fields = line.split()
+            if header is None:
+                header = fields
+                continue
+            width = columns - 1
+            label = " ".join(fields[:len(fields) - width])
+            values = fields[len(fields) - width:]
+            if not label or len(values) != width:
+                fail(f"{path}: cannot read the line '{line}'")
+            rows[label] = values
+        if not rows:
+            fail(f"{path}: no table")
+        tables[name] = (header, rows)
+    return tables
+
+
+def compare(args):
+    splits = [read_split(folder) for folder in args.split]
+    names = args.name
+    if len(names) != len(splits):
+        fail("give one --name for each --split")
+    writer = Writer(args.out, "scripts/power_analysis.py compare, from the tables of " + ", ".join(args.split))
+
+    sections = []
+    header, _ = splits[0]["classes.txt"]
+    total_column = header.index("total") - 1
+    rows = []
+    for key in ["clock", "sequential", "combinational", "macro", "total"]:
+        values = []
+        for split in splits:
+            found = split["classes.txt"][1].get(key)
+            if found is None:
+                fail(f"class {key} missing from a split")
+            values.append(float(found[total_column]))
+        rows.append([key] + [f"{value:.3f}" for value in values]
+                    + [f"{values[index + 1] - values[index]:+.3f}" for index in range(len(values) - 1)])
+    steps = [f"{names[index]} -> {names[index + 1]}" for index in range(len(names) - 1)]
+    sections.append(("By class, mW", ["class"] + names + steps, rows, []))
+
+    header, _ = splits[0]["units.txt"]
+    columns = {name: header.index(name) - 1 for name in ("clock", "sequential", "total")}
+    units = []
+    for split in splits:
+        units += [unit for unit in split["units.txt"][1] if unit not in units]
+    rows = []
+    for unit in units:
+        values = []
+        for split in splits:
+            found = split["units.txt"][1].get(unit)
+            values.append([float(found[columns[name]]) if found else 0.0 for name in ("clock", "sequential", "total")])
+        row = [unit]
+        for value in values:
+            row.append(f"{value[2]:.3f}")
+        row += [f"{values[index + 1][2] - values[index][2]:+.3f}" for index in range(len(values) - 1)]
+        row += [f"{values[-1][0] - values[0][0]:+.3f}", f"{values[-1][1] - values[0][1]:+.3f}"]
+        rows.append(row)
+    sections.append(("By unit, mW (the last two columns: change of the unit's clock and sequential power over all "
+                     "steps)", ["unit"] + names + steps + ["clock", "sequential"], rows, []))
+    writer.write(args.table, "Power at the workload by class and unit, mW (corner tt_025C_1v80)", sections)
+    print(f"table in {Path(args.out) / args.table}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1241,15 +1327,25 @@ def main():
     command.add_argument("--limits", required=True, help="sign-off limits with the SRAMs' stated power")
     command.add_argument("--liberty", required=True)
     command.add_argument("--macro-liberty", action="append", default=[])
-    command.add_argument("--registers", required=True, help="register record of the analysis synthesis")
-    command.add_argument("--release-registers", required=True, help="register record of the release synthesis")
-    command.add_argument("--gates", required=True, help="gates.tsv written by probe")
-    command.add_argument("--counts", required=True, help="counts of the workload run")
-    command.add_argument("--run-log", required=True, help="log of the workload run")
+    command.add_argument("--registers", help="register record of the analysis synthesis")
+    command.add_argument("--release-registers", help="register record of the release synthesis")
+    command.add_argument("--gates", help="gates.tsv written by probe")
+    command.add_argument("--counts", help="counts of the workload run")
+    command.add_argument("--run-log", help="log of the workload run")
     command.add_argument("--gate-cell", default="sky130_fd_sc_hd__sdlclkp_4")
     command.add_argument("--target-mw", type=float, default=105.0)
+    command.add_argument("--split-only", action="store_true", help="only the tables by class and unit")
+    command.add_argument("--run-name", default="release-1.1", help="the sign-off run, for the tables' first line")
+    command.add_argument("--label", default="release 1.1", help="the release, for the tables' titles")
     command.add_argument("--out", required=True)
     command.set_defaults(run=table)
+
+    command = commands.add_parser("compare", help="splits of several runs side by side")
+    command.add_argument("--split", action="append", required=True, help="folder with classes.txt and units.txt")
+    command.add_argument("--name", action="append", required=True, help="name of each split, in order")
+    command.add_argument("--out", required=True)
+    command.add_argument("--table", default="power_compare.txt")
+    command.set_defaults(run=compare)
 
     args = parser.parse_args()
     try:
