@@ -852,8 +852,8 @@ power-analysis: $(F12)/analysis/$(TOP).v $(F12)/synth/$(TOP).v eco-sources $(cal
 # Sizing recovery on the routed layout, and its final database, DEF, netlist and parasitics
 recover-1.2: $(F12)/recover/$(TOP).odb
 
-$(F12)/recover/$(TOP).odb: $(F12)/final/$(TOP).odb $(call content,flow_1_2/recover.tcl flow/eco_finish.tcl $(BACKEND_COMMON) \
-		$(R12_COMMON) $(SDC))
+$(F12)/recover/$(TOP).odb: $(F12)/final/$(TOP).odb $(call content,flow_1_2/recover.tcl flow_1_2/clock_groups.tcl flow/eco_finish.tcl \
+		$(BACKEND_COMMON) $(R12_COMMON) $(SDC))
 	rm -rf $(F12)/recover
 	mkdir -p $(F12)/recover
 	$(call pnr_in,$(R12),flow_1_2/recover.tcl,$(F12)/recover/recover.log)
@@ -889,7 +889,7 @@ handoff-1.2: $(R12_HANDOFF)/$(TOP).lef
 
 $(R12_HANDOFF)/$(TOP).lef: $(F12)/recover/$(TOP).gds $(ECO_HANDOFF)/$(TOP).lef $(call content,flow/handoff.tcl \
 		scripts/check_views.py scripts/gds_digest.py scripts/scan_description.py scripts/lef_compare.py \
-		scripts/lef_gds_check.py scripts/sdc_compare.py $(BACKEND_COMMON) $(SDC))
+		scripts/lef_gds_check.py scripts/lef_geometry_compare.py scripts/sdc_compare.py $(BACKEND_COMMON) $(SDC))
 	rm -rf $(R12_HANDOFF)
 	mkdir -p $(R12_HANDOFF)
 	for corner in $(HANDOFF_CORNERS); do \
@@ -908,7 +908,7 @@ $(R12_HANDOFF)/$(TOP).lef: $(F12)/recover/$(TOP).gds $(ECO_HANDOFF)/$(TOP).lef $
 		found=$$(python3 scripts/sdc_compare.py $(ECO_HANDOFF)/$$view $(R12_HANDOFF)/$$view) || status=1; \
 		echo "$$view against 1.1's: $$(echo "$$found" | tail -1)"; \
 	done > $(R12_HANDOFF)/drop_in.txt; \
-	found=$$(python3 scripts/lef_compare.py $(ECO_HANDOFF)/$(TOP).lef $(R12_HANDOFF)/$(TOP).lef) || status=1; \
+	found=$$(python3 scripts/lef_geometry_compare.py $(ECO_HANDOFF)/$(TOP).lef $(R12_HANDOFF)/$(TOP).lef) || status=1; \
 	echo "$(TOP).lef against 1.1's: $$found" >> $(R12_HANDOFF)/drop_in.txt; \
 	found=$$($(PYTHON_EXE) scripts/lef_gds_check.py $(R12_HANDOFF)/$(TOP).lef $(R12_HANDOFF)/$(TOP).gds) || status=1; \
 	echo "$(TOP).lef against the 1.2 GDS: $$found" >> $(R12_HANDOFF)/drop_in.txt; \

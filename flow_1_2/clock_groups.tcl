@@ -46,6 +46,58 @@ set target [mean_arrival $ungated clk_core]
 # A gate driver whose latest group is late loses delay cells in front of it first, so that its early groups
 # then take theirs. The first cell of a chain stays, since taking it out would route the quarter's net again.
 set clock_changed {}
+
+# Clock cells sized for their loads
+# The inferred gates, the group drivers and the gate drivers switch on every edge of clk_core, so each takes the
+# smallest cell that keeps the slew at its loads under this at ss (the clock-pin limit is 150 ps at tt, where
+# edges are about a third faster). Their arrival moves, and the groups below are set again after.
+set clock_slew_ss 0.20
+set sizes {
+    sdlclkp {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+    group {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+    driver {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+}
+
+proc load_slew {inst} {
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+    set worst 0.0
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+set resized_clock 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![string match *.u_cell $name]} {
+        set kind sdlclkp
+    } elseif {[regexp {^clock_tap_\d+_gates_\d+$} $name]} {
+        set kind group
+    } elseif {[regexp {^clock_tap_\d+_gates[A-H]$} $name]} {
+        set kind driver
+    } else continue
+    set names [list $name]
+    set original [[$inst getMaster] getName]
+    foreach cell [dict get $sizes $kind] {
+        if {$cell eq $original} break
+        $inst setDoNotTouch 0
+        replace_cell $name $cell
+        set inst [$block findInst $name]
+        if {[load_slew $inst] <= $clock_slew_ss} break
+        replace_cell $name $original
+        set inst [$block findInst $name]
+    }
+    $inst setDoNotTouch 1
+    if {[[$inst getMaster] getName] ne $original} {
+        lappend clock_changed $name
+        incr resized_clock
+    }
+}
+puts "clock groups: $resized_clock clock cells smaller"
+
 set drivers [lmap inst [$block getInsts] { if {[regexp {^clock_tap_\d+_gates[A-H]$} [$inst getName]]} { $inst getName } else continue }]
 foreach name $drivers {
     set driver [$block findInst $name]

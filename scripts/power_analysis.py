@@ -323,11 +323,12 @@ def interpolate(axis, values, x):
 
 # Sign-off run
 
-def read_report(path):
+def read_report(path, power_only=False):
     figures = json.loads(need(path).read_text()).get("figures", {})
     keys = ["power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw",
-            "leakage_power_mw", "internal_power_mw", "switching_power_mw", "workload_ns", "period_clk_core_ns",
-            "period_clk_ctl_ns", "clock_slew_ps"]
+            "leakage_power_mw", "internal_power_mw", "switching_power_mw", "workload_ns"]
+    if not power_only:
+        keys += ["period_clk_core_ns", "period_clk_ctl_ns", "clock_slew_ps"]
     missing = [key for key in keys if key not in figures]
     if missing:
         fail(f"{path}: no figure {', '.join(missing)}")
@@ -507,7 +508,8 @@ def assign_units(instances, drivers, sinks, clocks, power):
             units[name] = unit
 
     endpoints = sorted((name for name, (cell, _) in instances.items()
-                        if MACRO_CELL.match(cell) or REGISTER_CELL.match(cell) or GATE_CELL.match(cell)),
+                        if MACRO_CELL.match(cell) or REGISTER_CELL.match(cell)
+                        or (GATE_CELL.match(cell) and base_unit(name))),
                        key=lambda name: (order.index(units[name]) if name in units else len(order), name))
     for name in endpoints:
         if name not in units:
@@ -721,7 +723,7 @@ def table(args):
         for option in ("registers", "release_registers", "gates", "counts", "run_log"):
             if getattr(args, option) is None:
                 fail(f"--{option.replace('_', '-')} is needed without --split-only")
-    report = read_report(Path(args.signoff) / "report.json")
+    report = read_report(Path(args.signoff) / "report.json", args.split_only)
     power = read_instances(Path(args.signoff) / "power" / "instances.tsv")
     groups = read_groups(Path(args.signoff) / "power" / "clocks.log")
     activity = read_activity(Path(args.signoff) / "activity" / "activity.tcl")
@@ -731,8 +733,6 @@ def table(args):
     instances = read_routed(args.netlist)
     drivers, sinks = build_nets(instances, liberty)
     volts = liberty.voltage
-    core_hz = 1e9 / report["period_clk_core_ns"]
-    slew = report["clock_slew_ps"] / 1000.0
 
     # every power row is a netlist cell, or a filler that draws nothing
     for name, (cell, internal, switching, leakage) in power.items():
@@ -865,6 +865,9 @@ def table(args):
     if args.split_only:
         print(f"power {report['power_mw']:.3f} mW; tables in {args.out}")
         return
+
+    core_hz = 1e9 / report["period_clk_core_ns"]
+    slew = report["clock_slew_ps"] / 1000.0
 
     # registers of the routed netlist, by source name
     routed = {}
@@ -1016,7 +1019,7 @@ def table(args):
         ("", ["gate", "bits", "unit", "clock", "behind", "enable net", "enabled", "of_own_edges"], writer_rows,
          ["",
           f"Counted on the analysis synthesis in the workload ({time_ns / 1e6:.3f} ms simulated, "
-          f"{edges['clk_core']} clk_core and {edges['clk_ctl']} clk_ctl edges). A bank is the registers behind",
+          f"{' and '.join(f'{edges[clock]} {clock}' for clock in ('clk_core', 'clk_ctl') if clock in edges)} edges). A bank is the registers behind",
           "one inferred gate. 'enabled' is the share of its clock's edges (clk_core or clk_ctl) on which the gate",
           "lets the edge through, including the unit gate in front of it where 'behind' names one. 'of_own_edges'",
           "is the share of the edges that reach the gate's own CLK."]),
