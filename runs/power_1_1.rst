@@ -40,17 +40,17 @@ latches.
 Enable fractions
 ----------------
 
-The analysis synthesis gates every enable it finds (460 gates for 6,313 bits, also behind the 26 unit gates). The
+The analysis synthesis gates every enable it finds (456 gates for 6,273 bits, also behind the 26 unit gates). The
 script's ``probe`` step writes a counting module, bound into that netlist's ``crx_top``, that samples each gate's
 GATE and SCE at every rising edge of its CLK and also counts the rising edges of its GCLK. The whole workload ran
 on the analysis netlist with the kit's functional cell models (two-state, unit delay 0.1 ns on the flops) and
-ended with ``BENCH PASS`` at 3,684,511.883 ns, the sign-off run's own end, after 4 min 58 s on one thread. It
-counted 276,309 clk_core and 138,163 clk_ctl edges. For every gate the count of enabled edges equals the count of
+ended with ``BENCH PASS`` at 3,684,511.883 ns, the sign-off run's own end, on one thread. It
+counted 276,309 clk_core edges. For every gate the count of enabled edges equals the count of
 GCLK edges, and SCE stayed low throughout.
 
 Most banks are idle most of the time. For example, the u_frame_out banks are enabled on 0.04% of clk_core cycles
 and the u_pfb banks on 1.6% to 82%. The unit gates of 1.0 let 0.6% (u_stf held and line gates) to 42% (u_stf0
-detect) of the cycles through. Of the 563 gates of the release synthesis (4 to 8 bits, not behind unit gates), 34
+detect) of the cycles through. Of the 558 gates of the release synthesis (4 to 8 bits, not behind unit gates), 34
 have their enable high on more than 90% of cycles, and 62 cost more than they save. A first trial with banks of up
 to 16 bits had 303 gates, 22 of which cost more than they save, and lever (a) came to 11.91 mW there. Its banks
 spanned too far for the gate to drive within the clock-pin slew limit after placement, so the release uses 8.
@@ -68,13 +68,13 @@ gates that cover the same registers, and those always agree (spread 0).
 ==================================== ========== ==========
 Lever                                Extent     Saving (mW)
 ==================================== ========== ==========
-(a) inferred gates, 4 to 8 bits      563 gates  10.995
-(b) leaf buffers replaced            153 leaves 2.149
+(a) inferred gates, 4 to 8 bits      558 gates  10.934
+(b) leaf buffers replaced            151 leaves 2.139
 (c) one drive size down, every cell  7736 cells 0.318
-levers together                                 13.462
+levers together                                 13.390
 ==================================== ========== ==========
 
-Reaching 105 mW needs 15.99 mW, so the levers fall short by about 2.5 mW. The gates' own cost (2.17 mW for 563
+Reaching 105 mW needs 15.99 mW, so the levers fall short by about 2.6 mW. The gates' own cost (2.17 mW for 558
 gates) is the price of the smaller banks. The largest candidates for a later release are RTL changes. Gating the
 SRAM clock pins while the chip select is high would save 13.85 mW in the sign-off model, because the SRAM Liberty
 charges the same clock-pin energy whether the macro is selected or not (u_eq, u_symbuf and u_vit memories are
