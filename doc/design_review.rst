@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and the
 plan. A second review of the plan, again by reading alone, added five cases (R2-1 to R2-5), a simulation probe of the
 frozen design one more (P-1), and reading the surviving mutants another (M-1). A review of the plan for release 1.1's
-ECO, by reading, added five more (E-1 to E-5). Each row below gives the failing case,
+ECO, by reading, added five more (E-1 to E-5), and one of the plan for release 1.2's power recovery four more (PR-1 to
+PR-4). Each row below gives the failing case,
 its severity, the fix now in the design (or the reason for none), and the bench run or flow step that shows it.
 Bench runs are named as in ``design.json`` (``+test=NAME``).
 
@@ -258,3 +259,54 @@ Plan of the release 1.1 ECO
        nets with their non-default spacing, and splices only those nets' wires back.
      - The frozen layers met1 to met4 and their vias pass with only the ECO's nets excepted. The clock report of 1.1
        stands beside 1.0's to the picosecond (``runs/release_1_1/compare_1_0.txt``).
+
+Plan of release 1.2
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PR-1
+     - high
+     - 1.0's flow settings bar ``dlclkp*`` and ``sdlclkp*`` from synthesis, so a 1.2 synthesis with those settings
+       infers no gate. Editing that list changes a 1.0 input, so every 1.0 stage rebuilds and the 1.0 and 1.1
+       digests are at risk, and a gated netlist proved without the gated synthesis's hints ends undecided.
+     - 1.2 has its own synthesis script and cell list (``flow_1_2/config.tcl``), and its stages run 1.0's layout
+       scripts unchanged in a folder of their own. The hints of the gating go to 1.2's equivalence job.
+     - Synthesis reports 558 gates for 4,141 bits, set beside the enable table in ``runs/power_1_1/``. ``make
+       signoff`` rebuilds 1.0 and 1.1 with their GDS digests checked (``GDS_DIGEST_1_0``, ``GDS_DIGEST_1_1``).
+       ``make equivalence-1.2`` proves the stitched netlist in CI.
+   * - PR-2
+     - high
+     - An ``sdlclkp_4`` as a leaf driver or behind a unit gate adds a stage: the tree reaches about 3.8 ns against
+       the 3.5 ns cap, and a bank over about 45 fF breaks the clock-pin slew.
+     - No inferred gate on registers behind a unit gate, the rx_clk domain or a synchronizer. Banks of at most eight
+       registers, and a bank spread over more than 100 um shared between copies of its gate. Each gate drives its
+       bank directly from a group driver beside its tap, and the groups are balanced on the routed wires.
+     - ``runs/release_1_2/clock_report.txt`` at ss and ff on the routed database, the sign-off clocks check, and
+       ``make gate-check-1.2`` (gates behind another gate: 0). The tree's attempts are in ``runs/clock_1_2.rst``.
+   * - PR-3
+     - medium
+     - The scan-swap stage connects SCE on flops only, so an inferred gate's test enable stays tied low and a bank
+       whose enable is 0 after reset gets no scan clock. Equivalence in functional mode and shift timing do not see
+       it.
+     - Every gate's SCE moves to ``scan_en`` by query in the scan-swap stage, and the stitch stage builds the
+       ``scan_en`` tree over all its loads (602 buffers for 12,246 pins).
+     - ``make gate-check-1.2``, seen failing on a netlist with one gate's SCE left on the tie net, and the scan shift
+       simulation of the routed 1.2 netlist through every chain, starting from reset with every channel disabled
+       (``eco/scan_shift_reset.patch`` on a copy of the shift testbench).
+   * - PR-4
+     - medium
+     - The written SDCs name a reference register near each clock's mean arrival, which a new tree moves, so 1.2's
+       written SDCs can't equal 1.1's, and an SoC that keeps 1.1's SDCs names a pin that may now sit behind a gate.
+     - The drop-in contract is on ``constraints/``, equal to release 1.1's. The written SDCs are compared with the
+       reference pins set aside, and the integration notes tell the SoC to take 1.2's SDCs and models.
+     - ``build/1_2/handoff/drop_in.txt`` from ``make handoff-1.2``, and the timing-model check against the 1.2 block
+       (``runs/release_1_2/model_check.txt``).
+

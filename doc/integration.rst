@@ -71,6 +71,20 @@ ECO's database, one session a corner, and pass the same timing-model check again
 changed at the new cells and the fill beside them (``runs/release_1_1/gds_compare.txt``). An SoC that placed 1.0
 can take 1.1's GDS, netlist, SPEF and models in place of 1.0's without changing its floorplan or constraints.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is the same RTL as 1.1, built again with clock gates that synthesis infers and a sizing recovery after
+routing, for lower power at the workload. ``make signoff`` builds its views into ``build/1_2/handoff/``. The
+outline, the pins and their order, the SRAM places and the supply pins are those of 1.1, and the abstract equals
+1.1's pin for pin and is checked against the 1.2 GDS for every pin shape, label and layer and for metal outside its
+obstructions. The source constraints in ``constraints/`` equal 1.1's, so the modes and budgets are unchanged. The
+written SDCs equal 1.1's line for line once the reference register of each port budget is set aside: that register is
+the one nearest each clock's mean arrival, and the new clock tree picks another. The SoC must therefore take 1.2's
+SDCs, timing models, netlist, SPEF and scan chain description together with its GDS, and keep none of 1.1's, since a
+pin that 1.1's files name may sit behind a clock gate in 1.2. The clock insertion figures below are release 1.0's,
+and the SoC balances its clocks by those of the release it takes (1.2's in ``runs/release_1_2/clock_report.txt``).
+
 Physical
 --------
 

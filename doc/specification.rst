@@ -477,6 +477,50 @@ Sign-off is the installed ``signoff`` command. The project's own scripts cover w
 floorplan rules, clock insertion and skew per clock at both corners, the per-lane capture window, scan shift through every
 chain, and a four-state simulation in which no control output is unknown after reset.
 
+Release 1.2 power recovery
+--------------------------
+
+Release 1.2 is release 1.1's RTL and bench built again for lower power, and it drops into the SoC in place of 1.1:
+the same outline, pins and their order, SRAM places, power grid and source constraints. Most of the block's registers
+take a new value far less often than every core cycle, so synthesis turns the enables of registers that share one
+into clock gates (``sky130_fd_sc_hd__sdlclkp_4``), and each register then sees a clock only on the cycles it loads.
+
+Synthesis gates banks of 4 to 8 registers. A wider bank spread too far after placement for one gate to drive it
+within the clock-pin slew limit, and narrower ones cost more in the gate's own clock power than they save. It leaves
+the rx_clk domain, the synchronizers and every register behind one of 1.0's unit gates alone, so no gate stands behind
+another, and it keeps the multiplexers of the control interface's write capture, whose enable comes straight from
+the AXI4-Lite inputs and would be unconstrained at a gate in shift mode. The result is 558 gates for 4,141 registers.
+After placement a bank spread over more than 100 um (half the perimeter of its box) is shared between copies of its
+gate, and so are the decoder's 1,184 metric registers behind their unit gate, whose tree was one stage deeper than
+any other. Every gate's test enable is on ``scan_en``.
+
+The trunk, H-tree, taps and unit-gate drivers are 1.0's. An inferred gate takes the place of a leaf buffer: up to
+eight gates hang on a group driver (``clkbuf_8``), and the groups of a tap on gate drivers (``clkbuf_16``) that stand
+beside the tap on its quarter's net, so that a gated register passes the same number of stages as its neighbours
+below the tap. The gate's delay sets the budget of that leaf stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf stage of a gated register
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - gate driver and group driver
+     - 0.25 to 0.46 ns
+     - 0.09 to 0.17 ns
+   * - gate, driving up to eight registers
+     - 0.31 to 0.50 ns
+     - 0.08 to 0.16 ns
+
+The gate speeds up from ss to ff by about three times, as the tree's buffers do, so branches balanced at ss stay
+balanced at ff. Each group gets delay cells up to its tap's mean on the placement's estimates, and again on the
+routed wires, where a late group loses cells or takes a ``clkbuf_16`` as driver. The insertion cap, the skew cap,
+the SRAM window and clk_ctl's offset are those of release 1.0.
+
+After routing, a scripted ECO gives each logic cell with over 3 ns of setup slack in every scene, 0.3 ns of hold
+slack and sharp edges at its loads the next smaller size of its kind, and the router redoes the nets of every cell
+that changed. Clock cells, hold buffers, port buffers, the ``scan_en`` tree and the rx capture path keep their cells.
+
 RTL freeze
 ----------
 
