@@ -783,7 +783,8 @@ check-floorplan-1.2: $(F12)/stitch/$(TOP).odb $(call content,scripts/check_floor
 # Every clock gate's test enable reaches scan_en, and no gate is clocked through another
 GATE_CHECK_NETLIST ?= $(F12)/stitch/$(TOP).v
 
-gate-check-1.2: $(call content,scripts/clock_gate_check.py)
+gate-check-1.2: $(if $(filter $(F12)/stitch/$(TOP).v,$(GATE_CHECK_NETLIST)),$(F12)/stitch/$(TOP).odb) \
+		$(call content,scripts/clock_gate_check.py)
 	python3 scripts/clock_gate_check.py $(GATE_CHECK_NETLIST)
 
 ci-flow-1.2: checks-1.2 early-1.2 equivalence-1.2 check-floorplan-1.2 gate-check-1.2
