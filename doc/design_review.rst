@@ -297,7 +297,7 @@ Plan of release 1.2
        whose enable is 0 after reset gets no scan clock. Equivalence in functional mode and shift timing do not see
        it.
      - Every gate's SCE moves to ``scan_en`` by query in the scan-swap stage, and the stitch stage builds the
-       ``scan_en`` tree over all its loads (602 buffers for 12,246 pins).
+       ``scan_en`` tree over all its loads (823 buffers for 12,501 pins, against 605 for 11,943 in 1.0).
      - ``make gate-check-1.2``, seen failing on a netlist with one gate's SCE left on the tie net, and the scan shift
        simulation of the routed 1.2 netlist through every chain, starting from reset with every channel disabled
        (``eco/scan_shift_reset.patch`` on a copy of the shift testbench).

@@ -26,8 +26,9 @@ stage that writes it, what was checked on it and by which run, and what was not 
      - A top-level DRC with the block placed
    * - ``crx_top.lef``, the abstract
      - hand-off (``flow/handoff.tcl``), from the final database
-     - Nothing beyond being written without error
-     - Pin shapes and obstructions against the GDS, and a top-level route over the block
+     - For 1.2, every pin shape with its pin shape and label in the GDS on the same layer, and all drawn metal inside
+       the obstructions and pins (``scripts/lef_gds_check.py``); pins equal to 1.1's in shape, layer, direction and use
+     - For 1.0 and 1.1, the GDS; for every release, a top-level route over the block
    * - ``crx_top_ss_100C_1v60.lib``, ``crx_top_tt_025C_1v80.lib``, ``crx_top_ff_n40C_1v95.lib``, the timing models
      - hand-off, one session a corner, from the func constraints without the driving-cell lines
      - The order of the corners on every clock-to-output arc (``runs/handoff_views.rst``); the ss and ff models timed

@@ -513,8 +513,10 @@ below the tap. The gate's delay sets the budget of that leaf stage:
      - 0.08 to 0.16 ns
 
 The gate speeds up from ss to ff by about three times, as the tree's buffers do, so branches balanced at ss stay
-balanced at ff. Each group gets delay cells up to its tap's mean on the placement's estimates, and again on the
-routed wires, where a late group loses cells or takes a ``clkbuf_16`` as driver. The insertion cap, the skew cap,
+balanced at ff. Each group gets delay cells up to its tap's mean on the placement's estimates. On the routed wires
+the gates and their drivers take the smallest cell that keeps the slew at their loads under 0.2 ns at ss (206 gates
+became ``sdlclkp_2`` or ``sdlclkp_1``), and the groups are set again: a late group loses cells or takes a
+``clkbuf_16`` as driver, an early one gains ``clkbuf_2`` cells. The insertion cap, the skew cap,
 the SRAM window and clk_ctl's offset are those of release 1.0.
 
 After routing, a scripted ECO gives each logic cell with over 3 ns of setup slack in every scene, 0.3 ns of hold

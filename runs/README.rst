@@ -44,6 +44,12 @@ probe arm-gain-3    86334d8  RTL bench (probe)   -          -      -        -   
 eco-1.1             7bfef15  ECO, flow timing    +0.380     0      +0.064   0          0         -            eco_1_1
 release-1.1a        9f0e350  clean make signoff  0 (latch)  0      +0.058   0          0 (deck)  736,576      release_1_1
 release-1.1         c154a42  make signoff, bars  0 (latch)  0      +0.058   0          0 (deck)  736,606      release_1_1
+power-analysis      c4b7d6e  workload, counts    -          -      -        -          -         -            power_1_1
+cts-1.2 (12 trees)  200710a  clock trees         -          -      -        -          -         -            clock_1_2
+attempt-1           d78b7f8  whole sign-off      0 (latch)  0      +0.048   0          0 (deck)  724,262      power_1_2
+attempt-2           f571301  power check         -          -      -        -          -         -            power_1_2
+attempt-3           (b)      power check         -          -      -        -          -         -            power_1_2
+release-1.2         ba0cf44  make signoff, bars  0 (latch)  0      +0.057   0          0 (deck)  723,479      release_1_2
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -70,6 +76,17 @@ from its DEF, and the comparisons with 1.0 (``compare_1_0.txt``, ``compare_basel
 ``def_compare.txt``, ``gds_compare.txt``). ``arm_gain_probe.rst`` also records the assertion's sweep and probe
 arm-gain-3. ``signoff.csv`` holds the recorded figures of both releases, ``crx_top`` for 1.0 (full10) and
 ``crx_top_1_1`` for 1.1 (release-1.1).
+
+Release 1.2: ``power_1_1.rst`` records the power analysis of 1.1 before any change (``power_1_1/`` its tables, from
+run power-analysis), ``clock_1_2.rst`` the trials of 1.2's clock tree, and ``power_1_2.rst`` the three attempts at
+the power goal. ``release_1_2.rst`` records the release run release-1.2, ``make signoff`` from a clean clone of
+ba0cf44 and the sign-off command with the release bars on its build. ``release_1_2/`` holds the tables of the
+project's checks on 1.2's layout, its power by class and unit (``power/``, ``power_compare.txt``) and the
+comparisons with 1.1 (``compare_1_1.txt``). ``crx_top_1_2_routed.png`` is 1.2's routed layout.
+``signoff.csv`` holds ``crx_top_1_2`` for 1.2 (release-1.2).
+
+(b) f571301 with banks of up to 16 bits in ``flow_1_2/config.tcl``, not committed. Only its power was signed off;
+the flow's own timing met, and clk_core's insertion reached 3.506 ns at ss, over the cap.
 
 Frozen floorplan
 ----------------

@@ -1,6 +1,16 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit f166a4f (release 1.2, ba0cf44, with the CI gate check's prerequisite), with
+an empty HOME and an empty build folder, 15 cores, beside the release run release-1.2 on the same machine: exit 0 in
+15 min 6 s (906 s). Model self-test, then release 1.2's bench through the sign-off command (design 14 of 14, bench 17
+of 17, coverage 3 of 3, mutants passed with the same survivors), beside 1.2's flow through stitching: constraints in
+func and shift mode with no fault, the early run on the stitched DEF (exceptions, sdc, constrained, placement), the
+stitched netlist equivalent to the RTL with the gating's hints, the floorplan and scan check (25,968 passed, 0
+failed) and the clock gate check (584 gates, every SCE on scan_en, none behind another gate). The first try on
+ba0cf44 failed at once: the gate check ran ahead of the flow under ``make -j`` and found no netlist, which f166a4f
+mends.
+
 ``.ci/run`` in a fresh clone of commit 1155b43 (release 1.1 with its records), with an empty HOME and an empty build
 folder, 15 cores, nothing else running: exit 0 in 12 min 52 s (772 s). Model self-test, then release 1.1's bench
 through the sign-off command (design 14 of 14, bench 17 of 17 with the detector's new assertion and the ``disable``

@@ -24,8 +24,8 @@ Against the estimates of ``runs/power_1_1.rst`` (lever (a) 10.93 mW, (b) 2.14, (
 - The inferred gates took 10.38 mW off the registers (estimate 10.46 for their clock pins). The leaf clock nets and
   the leaf buffers that the gates replace took the builder's trees from 12.81 to 6.32 mW, but the gates themselves
   (2.31 mW for 616 gates and copies), their group drivers (2.05 mW for 102 ``clkbuf_8``) and gate drivers (0.65 mW)
-  run on every edge of clk_core, so the clock network fell by only 1.26 mW where (a) and (b) together expected about
-  2.6 mW net of the gates' cost. The group and gate drivers are a cost the estimate did not have: they carry the gates'
+  run on every edge of clk_core, so the clock network fell by only 1.26 mW in attempt 1 and 1.50 mW in the release,
+  where (a) and (b) together expected about 2.6 mW net of the gates' cost. The group and gate drivers are a cost the estimate did not have: they carry the gates'
   clock pins, which the estimate put on the leaves.
 - Sizing recovery downsized 1,263 logic cells with over 3 ns of setup slack. Logic power went from 9.665 to 9.620 mW,
   within the upper bound of 0.32 mW for one size down on every cell.

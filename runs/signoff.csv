@@ -29,3 +29,18 @@ crx_top_1_1,setup_slack_ns,0
 crx_top_1_1,synth_cells,67177
 crx_top_1_1,timed_endpoints,60577
 crx_top_1_1,wire_length_um,2.89324e+06
+crx_top_1_2,bench_symbol_cycles,2367
+crx_top_1_2,cell_area_um2,723479
+crx_top_1_2,core_area_um2,6.11067e+06
+crx_top_1_2,die_area_um2,6.21784e+06
+crx_top_1_2,die_aspect,1.4941
+crx_top_1_2,excepted_endpoints,29956
+crx_top_1_2,exceptions,18
+crx_top_1_2,hold_slack_ns,0.057128
+crx_top_1_2,max_delays_ns,13.333
+crx_top_1_2,period_ns,13.333
+crx_top_1_2,power_mw,109.057
+crx_top_1_2,setup_slack_ns,0
+crx_top_1_2,synth_cells,63012
+crx_top_1_2,timed_endpoints,62428
+crx_top_1_2,wire_length_um,2.75259e+06
