@@ -11,15 +11,6 @@ EQ_TOOL := eqcheck
 SIM_TOOL := poppy
 VIEW_TOOL := openroad
 
-# $(call synthesize,OUT,FILES,ACS_COUNT,LOG)
-synthesize = SYNTH_OUT=$(1) SYNTH_FILES="$(2)" ACS_COUNT=$(3) SYNTH_THREADS=$(THREADS) \
-	$(SYNTH_TOOL) tools/synth.tcl > $(4) 2>&1
-
-# The same with the module borders kept, for the cells of each unit
-# $(call synthesize_units,OUT,FILES,ACS_COUNT,LOG)
-synthesize_units = SYNTH_OUT=$(1) SYNTH_FILES="$(2)" ACS_COUNT=$(3) SYNTH_THREADS=$(THREADS) \
-	$(SYNTH_TOOL) tools/synth_units.tcl > $(4) 2>&1
-
 # $(call pnr,SCRIPT,LOG)
 pnr = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
 
@@ -63,14 +54,9 @@ simulate = $(SIM_TOOL) sim $(SIM_OPTIONS) -f $(1) --top $(2) > $(3) 2>&1
 # $(call simulate_netlist,FILELIST,TOP,LOG)
 simulate_netlist = $(SIM_TOOL) sim $(NETLIST_SIM_OPTIONS) -f $(1) --top $(2) > $(3) 2>&1
 
-# Release 1.2 runs the layout scripts in a folder of its own, whose build/flow holds 1.2's stages.
+# Release 1.3 runs the layout scripts in a folder of its own, whose build/flow holds 1.3's stages.
 # $(call pnr_in,FOLDER,SCRIPT,LOG)
 pnr_in = env -C $(1) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(abspath $(3)) $(2) > /dev/null
-
-# Synthesis with inferred clock gates; GATING=analysis gates every enable, for the power analysis.
-# $(call synthesize_gated,OUT,FILES,ACS_COUNT,LOG,GATING)
-synthesize_gated = SYNTH_OUT=$(1) SYNTH_FILES="$(2)" ACS_COUNT=$(3) SYNTH_THREADS=$(THREADS) SYNTH_GATING=$(5) \
-	$(SYNTH_TOOL) tools/synth_1_2.tcl > $(4) 2>&1
 
 # A bench on a gate-level netlist as a two-state program, for long counting runs such as the power analysis's
 # workload. Built in about a second; the workload then runs on one thread.
@@ -85,3 +71,15 @@ run_netlist_bench = $(1)/bench +verilator+seed+1 $(2) > $(3) 2>&1
 
 # $(call view_in,FOLDER,SCRIPT,LOG)
 view_in = env -C $(1) QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_splash -exit -log $(abspath $(3)) $(2) > /dev/null
+
+# Release 1.3's synthesis: 1.2's, with the banks that its power analysis leaves ungated
+# $(call synthesize_1_3,OUT,FILES,ACS_COUNT,LOG)
+synthesize_1_3 = SYNTH_OUT=$(1) SYNTH_FILES="$(2)" ACS_COUNT=$(3) SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_TOOL) tools/synth_1_3.tcl > $(4) 2>&1
+
+# A reference of an RTL release for a check against another release's, with its design as JSON for the list of
+# compare points. Both releases have scan_out, so no port is removed.
+# $(call reference_rtl,OUT,FILES,ACS_COUNT,LOG)
+reference_rtl = $(SYNTH_TOOL) ref --top crx_top --threads $(THREADS) -G ACS_COUNT=$(3) \
+	--lib $(SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+	--findings $(1).findings --json $(1).json -o $(1) $(2) > $(4) 2>&1

@@ -1,11 +1,12 @@
-# Synthesis of crx_top with gatesyn, run from the repository root
+# Synthesis of crx_top for release 1.3 with gatesyn: release 1.2's synthesis, with the banks whose gate costs
+# more than it saves left ungated, run from the repository root. The gating's hints go to every equivalence job.
 
 source flow/config.tcl
+source flow_1_2/config.tcl
+source flow_1_3/config.tcl
 set out $::env(SYNTH_OUT)
 file mkdir $out
 
-# Libraries
-# The slow library goes first, since it sets the units.
 read_liberty $slow_lib
 foreach lib $macro_libs {
     read_liberty $lib
@@ -13,24 +14,24 @@ foreach lib $macro_libs {
 read_lef $tech_lef $cell_lef {*}$macro_lefs
 set_thread_count $::env(SYNTH_THREADS)
 
-# Scan flops, lockup latches and clock gates come from the flow or from the RTL's own instances.
-set_dont_use $dont_use_cells
+# Scan flops and lockup latches come from the flow; clock gates from the RTL's unit gates and from inference.
+set_dont_use $synth_dont_use_cells
 
-# Sources
 read_rtl -top $top -parameter ACS_COUNT=$::env(ACS_COUNT) $::env(SYNTH_FILES)
 
-# Every register of the RTL keeps a flop of its own name, storing its own value, so that the sign-off
-# register check and the equivalence check pair them one to one.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits \
+    -not_behind_gates -except $clock_gate_except
 
 read_sdc -read_dir /opt/signoff $func_sdc
 
 synthesize -stages $out/stages
+write_hints $out/hints
 
-# Netlist and figures
 write_netlist $out/$top.v
+write_register_record $out/registers.tsv
 report_results > $out/results.rpt
 report_estimate > $out/estimate.rpt
 report_cell_usage > $out/cells.rpt
@@ -49,11 +50,9 @@ foreach cell [get_cells *] {
         set cell_area [expr {$cell_area + [get_property $cell area]}]
     }
 }
-
 set file [open $out/cells.txt w]
 puts $file $cells
 close $file
-
 set file [open $out/area.json w]
 puts $file [format {{"cells": %d, "cell_area_um2": %.2f, "macros": %d, "macro_area_um2": %.2f, "acs_count": %d}} \
     $cells $cell_area $macros $macro_area $::env(ACS_COUNT)]
