@@ -8,6 +8,8 @@ module crx_demapper
 (
   input  logic            clk,
   input  logic            rst,
+  // Test enable of the SRAM clock gates, low where a unit bench leaves it open
+  input  logic            scan_en = 1'b0,
 
   // Equalized data tones
   input  logic            in_valid,
@@ -270,6 +272,7 @@ module crx_demapper
 
   crx_sram_1024x8 u_deint_ram (
     .clk   (clk),
+    .scan_en (scan_en),
     .cs    (ram_select),
     .we    (write_enable),
     .addr  (ram_address),
@@ -367,5 +370,9 @@ module crx_demapper
   assert property (@(posedge clk) disable iff (rst)
                    write_enable && read_active |-> write_address[9:7] != {head.slot, head.bank});
   assert property (@(posedge clk) disable iff (rst) in_valid && in_last |-> tone_now == 7'd95);
+
+  // Copies follow selected reads
+  ram_data_read : assert property (@(posedge clk) disable iff (rst)
+    tag_valid[1] |-> $past(ram_select && !write_enable, 2));
 
 endmodule

@@ -10,6 +10,8 @@ module crx_equalizer
 (
   input  logic            clk,
   input  logic            rst,
+  // Test enable of the SRAM clock gates, low where a unit bench leaves it open
+  input  logic            scan_en = 1'b0,
 
   // Finished FFT symbol, read by tone
   input  logic            sym_valid,
@@ -544,6 +546,7 @@ module crx_equalizer
 
   crx_sram_512x32 u_chest_ram (
     .clk   (clk),
+    .scan_en (scan_en),
     .cs    (chest_cs),
     .we    (chest_write),
     .addr  (chest_addr),
@@ -849,5 +852,9 @@ module crx_equalizer
   assert property (@(posedge clk) disable iff (rst) tag_valid[2] == in_valid);
   assert property (@(posedge clk) disable iff (rst) !(chest_read && chest_write));
   assert property (@(posedge clk) disable iff (rst) sym_valid && state == IDLE |-> !normalize_wait);
+
+  // Estimate follows its read
+  chest_data_read : assert property (@(posedge clk) disable iff (rst)
+    tag_valid[2] && mode != MODE_LTF1 |-> $past(chest_cs && !chest_write, 2));
 
 endmodule

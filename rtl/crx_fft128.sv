@@ -240,6 +240,7 @@ module crx_fft128
     .USE_PORT1 (1'b1)
   ) u_work_ram (
     .clk    (clk),
+    .scan_en (scan_en),
     .cs     (mem_cs),
     .we     (1'b1),
     .addr   (mem_addr),
@@ -373,5 +374,9 @@ module crx_fft128
   assert property (@(posedge clk) disable iff (rst) tone_read |-> sym_valid && !read_run);
   assert property (@(posedge clk) disable iff (rst) sym_done |-> sym_valid);
   assert property (@(posedge clk) disable iff (rst) !(write_run && load_accept));
+
+  // Port 1 captures follow selected reads
+  tone_data_read : assert property (@(posedge clk) disable iff (rst) tone_pending[1] |-> $past(mem_cs1, 2));
+  operand_data_read : assert property (@(posedge clk) disable iff (rst) pipe_valid[2] |-> $past(mem_cs1, 2));
 
 endmodule

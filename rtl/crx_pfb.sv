@@ -6,6 +6,8 @@
 module crx_pfb (
   input  logic        clk,
   input  logic        rst,
+  // Test enable of the SRAM clock gates, low where a unit bench leaves it open
+  input  logic        scan_en = 1'b0,
   input  logic        in_valid,
   input  logic [11:0] in_i,
   input  logic [11:0] in_q,
@@ -197,6 +199,7 @@ module crx_pfb (
 
   crx_sram_256x32 u_bank0 (
     .clk    (clk),
+    .scan_en (scan_en),
     .cs     (read_now || (write_now && !write_bank)),
     .we     (write_now),
     .addr   ({2'b00, write_now ? write_address : read_address}),
@@ -209,6 +212,7 @@ module crx_pfb (
 
   crx_sram_256x32 u_bank1 (
     .clk    (clk),
+    .scan_en (scan_en),
     .cs     (read_now || (write_now && write_bank)),
     .we     (write_now),
     .addr   ({2'b00, write_now ? write_address : read_address}),
@@ -433,5 +437,9 @@ module crx_pfb (
   // The stream allows one output a cycle, and a pass must end before the one after it is due
   assert property (@(posedge clk) disable iff (rst) step4_last |-> !second_pending && !late_active);
   assert property (@(posedge clk) disable iff (rst) pass_request |-> !pass_pending);
+
+  // Bank samples follow selected reads
+  bank_samples_read : assert property (@(posedge clk) disable iff (rst)
+    step2_valid && step2_live && !step2_recent |-> $past(read_now && !write_now, 2));
 
 endmodule

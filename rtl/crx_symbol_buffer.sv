@@ -6,6 +6,8 @@
 module crx_symbol_buffer (
   input  logic             clk,
   input  logic             rst,
+  // Test enable of the SRAM clock gates, low where a unit bench leaves it open
+  input  logic             scan_en = 1'b0,
   input  logic             in_valid,
   input  logic [1:0]       in_slot,
   input  logic [15:0]      in_i,
@@ -169,6 +171,7 @@ module crx_symbol_buffer (
 
   crx_sram_512x32 u_bank0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .cs    (write0 | read0),
     .we    (write0),
     .addr  (write0 ? hold_address : rd_addr),
@@ -178,6 +181,7 @@ module crx_symbol_buffer (
 
   crx_sram_512x32 u_bank1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .cs    (write1 | read1),
     .we    (write1),
     .addr  (write1 ? hold_address : rd_addr),
@@ -199,5 +203,11 @@ module crx_symbol_buffer (
   end
 
   assign rd_data = data_bank ? capture1 : capture0;
+
+  // Captures follow selected reads
+  capture0_read : assert property (@(posedge clk) disable iff (rst)
+    $past(rd_gnt, 2) && !data_bank |-> $past((write0 | read0) && !write0, 2));
+  capture1_read : assert property (@(posedge clk) disable iff (rst)
+    $past(rd_gnt, 2) && data_bank |-> $past((write1 | read1) && !write1, 2));
 
 endmodule

@@ -187,6 +187,7 @@ module crx_top #(
   crx_pfb u_pfb (
     .clk           (clk_core),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .in_valid      (fifo_valid),
     .in_i          (fifo_data[23:12]),
     .in_q          (fifo_data[11:0]),
@@ -334,6 +335,7 @@ module crx_top #(
   crx_symbol_buffer u_symbuf (
     .clk           (clk_core),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .in_valid      (ddc_valid),
     .in_slot       (ddc_slot),
     .in_i          (ddc_i),
@@ -453,6 +455,7 @@ module crx_top #(
   crx_equalizer u_eq (
     .clk           (clk_core),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .sym_valid     (fft_sym_valid),
     .in_desc       (fft_desc),
     .tone_read     (eq_tone_read),
@@ -480,6 +483,7 @@ module crx_top #(
   crx_demapper u_demap (
     .clk           (clk_core),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .in_valid      (eq_valid),
     .in_i          (eq_i),
     .in_q          (eq_q),

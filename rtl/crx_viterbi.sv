@@ -364,6 +364,7 @@ module crx_viterbi
 
   crx_sram_512x32 u_surv_ram0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .cs    (surv_select0),
     .we    (surv_write),
     .addr  (surv_address),
@@ -373,6 +374,7 @@ module crx_viterbi
 
   crx_sram_512x32 u_surv_ram1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .cs    (surv_select1),
     .we    (surv_write),
     .addr  (surv_address),
@@ -649,5 +651,12 @@ module crx_viterbi
   // Survivor port users never meet
   assert property (@(posedge clk) disable iff (rst) write_pending |-> (state == STATE_RUN) || (state == STATE_FINISH));
   assert property (@(posedge clk) disable iff (rst) trace_read |-> state == STATE_TRACE_WALK);
+
+  // Survivor words follow selected reads
+  surv_word0_read : assert property (@(posedge clk) disable iff (rst)
+    restore_ready || $past(trace_read, 2) |-> $past(surv_select0 && !surv_write, 2));
+  surv_word1_read : assert property (@(posedge clk) disable iff (rst)
+    (restore_ready && restore_ready_index != METRIC_WORDS) || $past(trace_read, 2)
+      |-> $past(surv_select1 && !surv_write, 2));
 
 endmodule
