@@ -1,8 +1,9 @@
 #!/usr/bin/python3
-"""Power of release 1.1 by class, unit and register bank, and what the 1.2 levers can save."""
+"""Power of a sign-off run by class, unit and register bank, and what clock gates save and cost."""
 
 import argparse
 import collections
+import hashlib
 import json
 import math
 import re
@@ -21,6 +22,84 @@ UNITS = ["u_pfb", "u_chan_fft", "u_bin_power", "u_ddc", "u_stf0", "u_stf1", "u_s
          "u_rx_reset_sync"]
 TRUNK = re.compile(r"^clock_(root|trunk_|centre_|quarter_|gates_\d|tap_\d+$|pad|sram_)")
 SCAN = re.compile(r"^(scan_enable_|scan_en_|scan_out)")
+
+# Free-running stages: registers loaded on every clock edge, and the strobe that marks their stage's valid data.
+# A strobe is a register, or for a register of SRAM read data the macro's port, whose select precedes it by a cycle.
+FREE_STAGES = [
+    {"stage": "u_pfb step 1", "clock": "clk_core", "strobe": "u_pfb.step1_valid",
+     "registers": ["u_pfb.step1_first", "u_pfb.step1_last", "u_pfb.step1_group", "u_pfb.step1_tap",
+                   "u_pfb.step1_recent", "u_pfb.step1_live"]},
+    {"stage": "u_pfb step 2", "clock": "clk_core", "strobe": "u_pfb.step2_valid",
+     "registers": ["u_pfb.step2_first", "u_pfb.step2_last", "u_pfb.step2_group", "u_pfb.step2_recent",
+                   "u_pfb.step2_live", "u_pfb.bank0_sample", "u_pfb.bank1_sample", "u_pfb.coef_now0",
+                   "u_pfb.coef_now1", "u_pfb.coef_next0", "u_pfb.coef_next1"]},
+    {"stage": "u_pfb step 3", "clock": "clk_core", "strobe": "u_pfb.step3_valid",
+     "registers": ["u_pfb.step3_first", "u_pfb.step3_last", "u_pfb.step3_group", "u_pfb.product_now0_i",
+                   "u_pfb.product_now0_q", "u_pfb.product_now1_i", "u_pfb.product_now1_q", "u_pfb.product_next0_i",
+                   "u_pfb.product_next0_q", "u_pfb.product_next1_i", "u_pfb.product_next1_q"]},
+    {"stage": "u_pfb step 4", "clock": "clk_core", "strobe": "u_pfb.step4_last", "registers": ["u_pfb.step4_group"]},
+    {"stage": "u_chan_fft stage 1", "clock": "clk_core", "strobe": "u_chan_fft.stage1_valid",
+     "registers": ["u_chan_fft.stage1_i", "u_chan_fft.stage1_q", "u_chan_fft.stage1_position",
+                   "u_chan_fft.stage1_scale"]},
+    {"stage": "u_chan_fft twiddle", "clock": "clk_core", "strobe": "u_chan_fft.twiddled_valid",
+     "registers": ["u_chan_fft.twiddled_i", "u_chan_fft.twiddled_q", "u_chan_fft.twiddled_position"]},
+    {"stage": "u_chan_fft stage 2", "clock": "clk_core", "strobe": "u_chan_fft.stage2_valid",
+     "registers": ["u_chan_fft.stage2_i", "u_chan_fft.stage2_q", "u_chan_fft.stage2_position",
+                   "u_chan_fft.stage2_rotate"]},
+    {"stage": "u_chan_fft stage 3", "clock": "clk_core", "strobe": "u_chan_fft.stage3_valid",
+     "registers": ["u_chan_fft.stage3_i", "u_chan_fft.stage3_q", "u_chan_fft.stage3_position"]},
+    {"stage": "u_bin_power square", "clock": "clk_core", "strobe": "u_bin_power.square_valid",
+     "registers": ["u_bin_power.square_i", "u_bin_power.square_q", "u_bin_power.square_index"]},
+    {"stage": "u_bin_power sum", "clock": "clk_core", "strobe": "u_bin_power.power_valid",
+     "registers": ["u_bin_power.power", "u_bin_power.power_last", "u_bin_power.period_reached"]},
+    {"stage": "u_ddc operands", "clock": "clk_core", "strobe": "u_ddc.operand_valid",
+     "registers": ["u_ddc.operand_a0", "u_ddc.operand_a1", "u_ddc.operand_b", "u_ddc.operand_first",
+                   "u_ddc.operand_negate0", "u_ddc.operand_negate1", "u_ddc.operand_slot"]},
+    {"stage": "u_ddc products", "clock": "clk_core", "strobe": "u_ddc.product_valid",
+     "registers": ["u_ddc.product0", "u_ddc.product1", "u_ddc.product_first", "u_ddc.product_negate0",
+                   "u_ddc.product_negate1", "u_ddc.product_slot"]},
+    {"stage": "u_symbuf write hold", "clock": "clk_core", "strobe": "u_symbuf.hold_valid",
+     "registers": ["u_symbuf.hold_bank", "u_symbuf.hold_address", "u_symbuf.hold_data"]},
+    {"stage": "u_symbuf bank 0 read", "clock": "clk_core", "strobe": "sram u_symbuf.u_bank0/clk0",
+     "registers": ["u_symbuf.capture0"]},
+    {"stage": "u_symbuf bank 1 read", "clock": "clk_core", "strobe": "sram u_symbuf.u_bank1/clk0",
+     "registers": ["u_symbuf.capture1"]},
+    {"stage": "u_sched load", "clock": "clk_core", "strobe": "u_sched.ld_valid",
+     "registers": ["u_sched.ld_addr", "u_sched.ld_data"]},
+    {"stage": "u_sched grant 1", "clock": "clk_core", "strobe": "u_sched.read_granted[0]",
+     "registers": ["u_sched.granted_sample[0]"]},
+    {"stage": "u_sched grant 2", "clock": "clk_core", "strobe": "u_sched.read_granted[1]",
+     "registers": ["u_sched.granted_sample[1]"]},
+    {"stage": "u_fft port 1 read", "clock": "clk_core", "strobe": "sram u_fft.u_work_ram/clk1",
+     "registers": ["u_fft.read_data"]},
+    {"stage": "u_eq estimate read", "clock": "clk_core", "strobe": "u_eq.tag_valid[1]",
+     "registers": ["u_eq.chest_data"]},
+] + [
+    {"stage": f"u_eq tags {stage}", "clock": "clk_core", "strobe": f"u_eq.tag_valid[{stage}]",
+     "registers": [f"u_eq.tag_sign[{stage}]", f"u_eq.tag_last[{stage}]"]
+     + [f"u_eq.tag_tone[{7 * (stage - 1) + bit}]" for bit in range(7)]}
+    for stage in range(1, 5)
+] + [
+    {"stage": "u_demap write", "clock": "clk_core", "strobe": "u_demap.write_enable",
+     "registers": ["u_demap.write_address", "u_demap.write_data"]},
+    {"stage": "u_demap read", "clock": "clk_core", "strobe": "u_demap.tag_valid[0]",
+     "registers": ["u_demap.read_data", "u_demap.tag_nibble", "u_demap.tag_first", "u_demap.tag_last_copy",
+                   "u_demap.tag_odd", "u_demap.tag_final"]},
+    {"stage": "u_vit survivor read", "clock": "clk_core", "strobe": "sram u_vit.u_surv_ram0/clk0",
+     "registers": ["u_vit.surv_word"]},
+    {"stage": "u_vit restore 1", "clock": "clk_core", "strobe": "u_vit.restore_delayed",
+     "registers": ["u_vit.restore_delayed_index"]},
+    {"stage": "u_vit restore 2", "clock": "clk_core", "strobe": "u_vit.restore_ready",
+     "registers": ["u_vit.restore_ready_index"]},
+] + [
+    {"stage": f"u_csr {counter}", "clock": "clk_core", "strobe": strobe, "registers": [f"u_csr.u_core.{counter}"]}
+    for counter, strobe in (("frames_ok", "u_frame_out.ev_frame_ok"),
+                            ("frames_hcs_error", "u_frame_out.ev_hcs_error"),
+                            ("frames_aborted", "u_frame_out.ev_aborted"),
+                            ("frames_overflow", "u_frame_out.ev_overflow"),
+                            ("rx_frame_errors", "u_rx_fifo.rd_valid"),
+                            ("rx_samples_lost", "u_rx_fifo.overflow"))
+]
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*(?:\[\d+\])?)\s*\)")
@@ -85,6 +164,8 @@ def probe(args):
         missing = {"CLK", "GATE", "GCLK", "SCE"} - set(pins)
         if missing:
             fail(f"{args.netlist}: gate {name} has no pin {', '.join(sorted(missing))}")
+    ports = sram_ports(instances, args.netlist) if args.srams else []
+    strobes = strobe_nets(instances, args.netlist) if args.strobes else []
 
     clocks = sorted({instances[name][1]["CLK"] for name in gates})
     out = Path(args.out)
@@ -96,25 +177,45 @@ def probe(args):
             cell, pins = instances[name]
             table.write("\t".join([str(index), name, cell] + [pins[pin] for pin in ("CLK", "GATE", "GCLK", "SCE")])
                         + "\n")
+    if args.srams:
+        with open(out / "srams.tsv", "w") as table:
+            table.write("index\tinstance\tcell\tport\tclock\tselect\n")
+            for index, port in enumerate(ports):
+                table.write("\t".join([str(index), port["instance"], port["cell"], port["port"], port["clock"],
+                                       port["select"]]) + "\n")
+    if args.strobes:
+        with open(out / "strobes.tsv", "w") as table:
+            table.write("index\tstage\tstrobe\tinstance\tnet\tclock\n")
+            for index, strobe in enumerate(strobes):
+                table.write("\t".join([str(index), strobe["stage"], strobe["strobe"], strobe["instance"],
+                                       strobe["net"], strobe["clock"]]) + "\n")
 
     lines = ["// Counts, for each clock gate, the rising edges of its CLK, those with GATE or SCE high, and those",
-             "// of its GCLK. Written by scripts/power_analysis.py probe from the netlist's gate instances.",
+             "// of its GCLK; for each SRAM port in use the rising edges of its clock and those with its select",
+             "// asserted; for each stage strobe the clock edges with the strobe high. Written by",
+             "// scripts/power_analysis.py probe from the netlist's instances.",
              "`timescale 1ns/1ps",
              "module crx_gate_count #(parameter int GATES = %d, parameter int CLOCKS = %d) (" % (len(gates), len(clocks)),
              "  input wire [CLOCKS-1:0] clock,",
              "  input wire [GATES-1:0] enable,",
-             "  input wire [GATES-1:0] scan,",
-             "  input wire [GATES-1:0] gated",
-             ");",
-             "  longint unsigned edges[CLOCKS];",
-             "  longint unsigned enabled[GATES], scanned[GATES], gated_edges[GATES];",
-             "  string path;",
-             "",
-             "  initial begin",
-             "    for (int c = 0; c < CLOCKS; c++) edges[c] = 0;",
-             "    for (int g = 0; g < GATES; g++) begin enabled[g] = 0; scanned[g] = 0; gated_edges[g] = 0; end",
-             "  end",
-             ""]
+             "  input wire [GATES-1:0] scan,"]
+    if ports:
+        lines += [f"  input wire [{len(ports) - 1}:0] sram_clock,",
+                  f"  input wire [{len(ports) - 1}:0] sram_select_n,"]
+    if strobes:
+        lines += [f"  input wire [{len(strobes) - 1}:0] strobe_clock,",
+                  f"  input wire [{len(strobes) - 1}:0] strobe,"]
+    lines += ["  input wire [GATES-1:0] gated",
+              ");",
+              "  longint unsigned edges[CLOCKS];",
+              "  longint unsigned enabled[GATES], scanned[GATES], gated_edges[GATES];",
+              "  string path;",
+              "",
+              "  initial begin",
+              "    for (int c = 0; c < CLOCKS; c++) edges[c] = 0;",
+              "    for (int g = 0; g < GATES; g++) begin enabled[g] = 0; scanned[g] = 0; gated_edges[g] = 0; end",
+              "  end",
+              ""]
     for index, clock in enumerate(clocks):
         members = [g for g, name in enumerate(gates) if instances[name][1]["CLK"] == clock]
         lines.append(f"  // {clock}")
@@ -125,6 +226,30 @@ def probe(args):
             lines.append(f"    if (scan[{g}] === 1'b1) scanned[{g}] <= scanned[{g}] + 1;")
         lines.append("  end")
         lines.append("")
+    if ports:
+        count = len(ports)
+        lines += ["  // SRAM ports: a clock edge with the select low is an access",
+                  f"  longint unsigned sram_edges[{count}], sram_selected[{count}];",
+                  f"  initial for (int s = 0; s < {count}; s++) begin sram_edges[s] = 0; sram_selected[s] = 0; end",
+                  f"  for (genvar s = 0; s < {count}; s++) begin : g_sram",
+                  "    always @(posedge sram_clock[s]) begin",
+                  "      sram_edges[s] <= sram_edges[s] + 1;",
+                  "      if (sram_select_n[s] === 1'b0) sram_selected[s] <= sram_selected[s] + 1;",
+                  "    end",
+                  "  end",
+                  ""]
+    if strobes:
+        count = len(strobes)
+        lines += ["  // Stage strobes, sampled on the edges of their clock",
+                  f"  longint unsigned strobe_edges[{count}], strobe_high[{count}];",
+                  f"  initial for (int s = 0; s < {count}; s++) begin strobe_edges[s] = 0; strobe_high[s] = 0; end",
+                  f"  for (genvar s = 0; s < {count}; s++) begin : g_strobe",
+                  "    always @(posedge strobe_clock[s]) begin",
+                  "      strobe_edges[s] <= strobe_edges[s] + 1;",
+                  "      if (strobe[s] === 1'b1) strobe_high[s] <= strobe_high[s] + 1;",
+                  "    end",
+                  "  end",
+                  ""]
     lines += ["  // Optional end of the window and progress lines, for runs shorter than the whole workload",
               "  initial begin",
               "    real stop_ns, step_ns;",
@@ -154,8 +279,14 @@ def probe(args):
               "    $fwrite(file, \"time_ns %0.3f\\n\", $realtime);",
               "    for (int c = 0; c < CLOCKS; c++) $fwrite(file, \"clock %0d %0d\\n\", c, edges[c]);",
               "    for (int g = 0; g < GATES; g++)",
-              "      $fwrite(file, \"gate %0d %0d %0d %0d\\n\", g, enabled[g], scanned[g], gated_edges[g]);",
-              "    $fwrite(file, \"end\\n\");",
+              "      $fwrite(file, \"gate %0d %0d %0d %0d\\n\", g, enabled[g], scanned[g], gated_edges[g]);"]
+    if ports:
+        lines += [f"    for (int s = 0; s < {len(ports)}; s++)",
+                  "      $fwrite(file, \"sram %0d %0d %0d\\n\", s, sram_edges[s], sram_selected[s]);"]
+    if strobes:
+        lines += [f"    for (int s = 0; s < {len(strobes)}; s++)",
+                  "      $fwrite(file, \"strobe %0d %0d %0d\\n\", s, strobe_edges[s], strobe_high[s]);"]
+    lines += ["    $fwrite(file, \"end\\n\");",
               "    $fclose(file);",
               "  end",
               "endmodule",
@@ -168,8 +299,14 @@ def probe(args):
     lines += ["bind crx_top crx_gate_count u_gate_count (",
               f"  .clock({concat(clocks)}),",
               f"  .enable({concat([instances[name][1]['GATE'] for name in gates])}),",
-              f"  .scan({concat([instances[name][1]['SCE'] for name in gates])}),",
-              f"  .gated({concat([instances[name][1]['GCLK'] for name in gates])})",
+              f"  .scan({concat([instances[name][1]['SCE'] for name in gates])}),"]
+    if ports:
+        lines += [f"  .sram_clock({concat([port['clock'] for port in ports])}),",
+                  f"  .sram_select_n({concat([port['select'] for port in ports])}),"]
+    if strobes:
+        lines += [f"  .strobe_clock({concat([strobe['clock'] for strobe in strobes])}),",
+                  f"  .strobe({concat([strobe['net'] for strobe in strobes])}),"]
+    lines += [f"  .gated({concat([instances[name][1]['GCLK'] for name in gates])})",
               ");",
               ""]
     (out / "gate_count.sv").write_text("\n".join(lines))
@@ -183,7 +320,59 @@ def probe(args):
     for path in files:
         need(path)
     (out / "files.f").write_text("\n".join(files) + "\n")
-    print(f"{len(gates)} gates on {len(clocks)} clocks: {out / 'gate_count.sv'}, {out / 'files.f'}")
+    print(f"{len(gates)} gates on {len(clocks)} clocks, {len(ports)} SRAM ports, {len(strobes)} strobes: "
+          f"{out / 'gate_count.sv'}, {out / 'files.f'}")
+
+
+def sram_ports(instances, netlist):
+    """Every clock pin of an SRAM macro that a net drives, with the select of its port."""
+    ports = []
+    tied = []
+    macros = sorted(name for name, (cell, _) in instances.items() if MACRO_CELL.match(cell))
+    if not macros:
+        fail(f"{netlist}: no SRAM macros")
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        if cell.startswith(CELL_PREFIX + "conb"):
+            for pin, net in pins.items():
+                drivers[net] = f"{name}.{pin}"
+    for name in macros:
+        cell, pins = instances[name]
+        for port in ("0", "1"):
+            clock, select = pins.get(f"clk{port}"), pins.get(f"csb{port}")
+            if not clock or not select:
+                fail(f"{netlist}: macro {name} has no clk{port} or csb{port} connection")
+            if re.fullmatch(r"1'b[01]", clock) or clock in drivers:
+                tied.append(f"{name}/clk{port}")
+                continue
+            ports.append({"instance": name, "cell": cell, "port": port, "clock": clock, "select": select})
+    if not ports:
+        fail(f"{netlist}: no SRAM clock pin carries a clock ({len(tied)} tied)")
+    return ports
+
+
+def strobe_nets(instances, netlist):
+    """The output net of each stage strobe's register."""
+    by_source = collections.defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        if REGISTER_CELL.match(cell) and not name.startswith("scan_lockup"):
+            by_source[name.split("$")[0]].append(name)
+    strobes = []
+    for stage in FREE_STAGES:
+        strobe = stage["strobe"]
+        if strobe.startswith("sram "):
+            continue
+        found = by_source.get(strobe)
+        if not found or len(found) != 1:
+            fail(f"{netlist}: strobe {strobe} of stage {stage['stage']} is {len(found or [])} registers")
+        pins = instances[found[0]][1]
+        if not pins.get("Q"):
+            fail(f"{netlist}: strobe register {found[0]} has no Q net")
+        strobes.append({"stage": stage["stage"], "strobe": strobe, "instance": found[0], "net": pins["Q"],
+                        "clock": stage["clock"]})
+    if not strobes:
+        fail(f"{netlist}: no stage strobe")
+    return strobes
 
 
 def gate_number(name):
@@ -1237,6 +1426,649 @@ def table(args):
     print(f"tables in {args.out}")
 
 
+# Release 1.3: SRAM clock pins, gate banks and free-running stages
+
+def digest(path):
+    return hashlib.sha256(need(path).read_bytes()).hexdigest()
+
+
+def check_run_inputs(report_path, files):
+    """Each file must be the one the sign-off run read, by its folder and name and its digest."""
+    inputs = json.loads(need(report_path).read_text()).get("inputs", {})
+    for path in files:
+        suffix = "/".join(Path(path).parts[-2:])
+        recorded = [value for key, value in inputs.items() if key.endswith("/" + suffix)]
+        if len(recorded) != 1:
+            fail(f"{report_path}: the run records {len(recorded)} inputs named {suffix}")
+        if recorded[0] != digest(path):
+            fail(f"{path} is not the file the sign-off run {Path(report_path).parent} read "
+                 f"(digest {digest(path)[:12]}, the run's {recorded[0][:12]}); point the run at the same layout")
+
+
+def read_table(path, header):
+    rows = []
+    with open(need(path)) as table:
+        found = table.readline().rstrip("\n").split("\t")
+        if found != header:
+            fail(f"{path}: unexpected header {found}")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header) or fields[0] != str(len(rows)):
+                fail(f"{path}:{number}: cannot read {line.strip()!r}")
+            rows.append(dict(zip(header, fields)))
+    return rows
+
+
+def read_probe_counts(folder):
+    """The probe's tables and the counts of its workload run; every counted item needs exactly one line."""
+    folder = Path(folder)
+    log = need(folder / "workload.log").read_text()
+    if "BENCH PASS" not in log:
+        fail(f"{folder / 'workload.log'}: the workload run did not pass (no BENCH PASS)")
+    gates = read_table(folder / "gates.tsv", ["index", "instance", "cell", "CLK", "GATE", "GCLK", "SCE"])
+    ports = read_table(folder / "srams.tsv", ["index", "instance", "cell", "port", "clock", "select"])
+    strobes = read_table(folder / "strobes.tsv", ["index", "stage", "strobe", "instance", "net", "clock"])
+    clocks = read_table(folder / "clocks.tsv", ["index", "net"])
+    if not ports:
+        fail(f"{folder / 'srams.tsv'}: no SRAM ports were probed")
+
+    lines = need(folder / "gate_counts.txt").read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        fail(f"{folder / 'gate_counts.txt'}: no end line, the run stopped before its final block")
+    time_ns = None
+    seen = {"clock": {}, "gate": {}, "sram": {}, "strobe": {}}
+    widths = {"clock": 3, "gate": 5, "sram": 4, "strobe": 4}
+    for number, line in enumerate(lines[:-1], 1):
+        fields = line.split()
+        try:
+            if fields[0] == "time_ns" and len(fields) == 2:
+                time_ns = float(fields[1])
+                continue
+            if fields[0] not in widths or len(fields) != widths[fields[0]]:
+                raise ValueError
+            index = int(fields[1])
+            if index in seen[fields[0]]:
+                fail(f"{folder / 'gate_counts.txt'}:{number}: {fields[0]} {index} counted twice")
+            seen[fields[0]][index] = [int(field) for field in fields[2:]]
+        except (ValueError, IndexError):
+            fail(f"{folder / 'gate_counts.txt'}:{number}: cannot read {line!r}")
+    if time_ns is None:
+        fail(f"{folder / 'gate_counts.txt'}: no time line")
+    for kind, rows, label in (("clock", clocks, "net"), ("gate", gates, "instance"), ("sram", ports, "instance"),
+                              ("strobe", strobes, "strobe")):
+        missing = [row[label] for row in rows if int(row["index"]) not in seen[kind]]
+        if missing:
+            fail(f"{folder / 'gate_counts.txt'}: no count for {kind} {missing[0]}"
+                 + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
+        if len(seen[kind]) != len(rows):
+            fail(f"{folder / 'gate_counts.txt'}: {len(seen[kind])} {kind} lines for {len(rows)} probed")
+    edges = {row["net"]: seen["clock"][int(row["index"])][0] for row in clocks}
+    for row in gates:
+        enabled, scanned, gated = seen["gate"][int(row["index"])]
+        if scanned:
+            fail(f"gate {row['instance']} had SCE high on {scanned} edges of the workload")
+        row.update(edges=edges[row["CLK"]], enabled=enabled, gated=gated)
+    for row in ports:
+        row["edges"], row["selected"] = seen["sram"][int(row["index"])]
+    for row in strobes:
+        row["edges"], row["high"] = seen["strobe"][int(row["index"])]
+    return {"time_ns": time_ns, "edges": edges, "gates": gates, "ports": ports, "strobes": strobes}
+
+
+def vector_base(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def pattern_regex(pattern):
+    """Register name patterns of synthesis: '*' and '?' are wildcards, brackets are part of the name."""
+    return re.compile("".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern) + r"\Z")
+
+
+def name_patterns(chosen, everything):
+    """Patterns for a set of register names: 'vector[*]' where the whole vector is chosen, the name otherwise."""
+    by_base = collections.defaultdict(set)
+    for name in everything:
+        by_base[vector_base(name)].add(name)
+    patterns = []
+    for base in sorted({vector_base(name) for name in chosen}):
+        members = by_base[base]
+        picked = members & chosen
+        if base not in members and picked == members and len(members) > 1:
+            patterns.append(base + "[*]")
+        else:
+            patterns.extend(sorted(picked, key=natural_key))
+    for pattern in patterns:
+        matched = {name for name in everything if pattern_regex(pattern).match(name)}
+        if not matched or not matched <= chosen:
+            fail(f"pattern {pattern} would match registers outside the chosen banks, such as "
+                 f"{sorted(matched - chosen)[:1] or ['none']}")
+    return patterns
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+class ClockPower:
+    """Clock power of pins and nets in a sign-off run, from its power table, activity and the tt Liberty."""
+
+    def __init__(self, instances, power, activity, liberty, macro_libs, slew):
+        self.instances, self.power, self.activity = instances, power, activity
+        self.liberty, self.macro_libs, self.slew = liberty, macro_libs, slew
+        self.volts = liberty.voltage
+        self.drivers, self.sinks = build_nets(instances, liberty)
+        self.shares = {}
+
+    def toggles(self, instance, pin):
+        key = f"{instance}.{pin}"
+        if key not in self.activity:
+            fail(f"no activity for pin {key}")
+        return self.activity[key][0]
+
+    def library(self, cell):
+        if MACRO_CELL.match(cell):
+            for library in self.macro_libs:
+                if library.has(cell):
+                    return library
+            fail(f"no Liberty for macro {cell}")
+        return self.liberty
+
+    def pin_cap(self, name, pin):
+        cell = self.instances[name][0]
+        return self.library(cell).pin(cell, pin)["capacitance"]
+
+    def pin_energy(self, name, pin):
+        """Internal power of a clock pin at its toggle rate in the run (W)."""
+        cell = self.instances[name][0]
+        return self.library(cell).energy(cell, pin, self.slew) * 1e-12 * self.toggles(name, pin) / 2
+
+    def inputs(self, name):
+        cell, pins = self.instances[name]
+        return [net for pin, nets in pins.items() for net in nets if not pin_is_output(self.liberty, cell, pin)]
+
+    def net(self, net):
+        """A net's switching power (W) and capacitance (pF, None without toggles), and each sink's share (W)."""
+        if net in self.shares:
+            return self.shares[net]
+        if net not in self.drivers:
+            fail(f"net {net} has no driver")
+        driver, driver_pin = self.drivers[net]
+        switching = self.power[driver][2]
+        rate = self.toggles(driver, driver_pin)
+        total = switching / (0.5 * self.volts ** 2 * rate) * 1e12 if rate else None
+        pins = [(name, pin, self.pin_cap(name, pin)) for name, pin in self.sinks[net]]
+        shares = {}
+        if total:
+            wire = max(total - sum(cap for _, _, cap in pins), 0.0)
+            for name, pin, cap in pins:
+                shares[(name, pin)] = (cap + wire / len(pins)) / total * switching
+        self.shares[net] = (switching, total, shares, pins)
+        return self.shares[net]
+
+    def input_share(self, name):
+        """The part of the switching power of the net above a single-input cell that its input pin takes."""
+        nets = self.inputs(name)
+        if len(nets) != 1:
+            fail(f"clock cell {name} has {len(nets)} inputs")
+        _, _, shares, pins = self.net(nets[0])
+        pin = [pin for sink, pin, _ in pins if sink == name][0]
+        return shares.get((name, pin), 0.0)
+
+    def root(self, net):
+        """The clock port above a net, or the gate whose output it is."""
+        seen = set()
+        while net in self.drivers and net not in seen:
+            seen.add(net)
+            name, _ = self.drivers[net]
+            cell = self.instances[name][0]
+            if GATE_CELL.match(cell):
+                return "gate " + name
+            nets = self.inputs(name)
+            if len(nets) != 1:
+                return "cell " + name
+            net = nets[0]
+        return net
+
+
+def gating(args):
+    report = read_report(Path(args.signoff) / "report.json")
+    check_run_inputs(Path(args.signoff) / "report.json", [args.def_file, args.synth_netlist])
+    power = read_instances(Path(args.signoff) / "power" / "instances.tsv")
+    activity = read_activity(Path(args.signoff) / "activity" / "activity.tcl")
+    liberty = Liberty(args.liberty)
+    macro_libs = [Liberty(path) for path in args.macro_liberty]
+    instances = read_routed(args.netlist)
+    for name, (cell, *_rest) in power.items():
+        if name in instances and instances[name][0] != cell:
+            fail(f"instance {name} is {cell} in the power table and {instances[name][0]} in the netlist")
+    missing = [name for name in instances if name not in power]
+    if missing:
+        fail(f"{len(missing)} netlist instances have no power row, such as {missing[0]}")
+    counts = read_probe_counts(args.counts)
+    registers = read_registers(args.registers)
+    slew = report["clock_slew_ps"] / 1000.0
+    clock = ClockPower(instances, power, activity, liberty, macro_libs, slew)
+    volts = clock.volts
+    if "clk_core" not in activity:
+        fail("no activity for clk_core")
+    core_rate = activity["clk_core"][0]
+    tables = []
+
+    # registers of the routed netlist by source name
+    routed = {}
+    for name, (cell, pins) in instances.items():
+        if REGISTER_CELL.match(cell) and not name.startswith("scan_lockup"):
+            routed[name.split("$")[0]] = name
+    unmatched = [source for source in registers if source not in routed]
+    if unmatched:
+        fail(f"{len(unmatched)} registers of the synthesis are not in the routed netlist, such as {unmatched[0]}")
+
+    def register_clock(source):
+        """A register's instance, cell, clock net and the root of that net."""
+        name = routed[source]
+        cell = instances[name][0]
+        net = instances[name][1]["CLK"][0]
+        root = clock.root(net)
+        return name, cell, net, root
+
+    # inferred gates and what they cost: the gate cells' internal power and leakage, and every clock cell
+    # whose clock reaches inferred gates alone (group drivers, gate drivers and their delay cells)
+    gate_rows = {row["instance"]: row for row in counts["gates"]}
+    inferred = sorted((name for name, (cell, _) in instances.items()
+                       if GATE_CELL.match(cell) and name.startswith("clockgate$")), key=natural_key)
+    if not inferred:
+        fail(f"{args.netlist}: no inferred clock gates")
+    for name in inferred:
+        if name not in gate_rows:
+            fail(f"gate {name} was not probed")
+    clocks = clock_cells(instances, clock.drivers, clock.sinks, ["clk_core", "clk_ctl", "rx_clk"])
+    reach = {}
+
+    def feeds_gates_only(name):
+        if name in reach:
+            return reach[name]
+        found = set()
+        for net in instances[name][1].get("X", []) + instances[name][1].get("Y", []):
+            for sink, pin in clock.sinks[net]:
+                cell = instances[sink][0]
+                if GATE_CELL.match(cell) and sink.startswith("clockgate$") and pin == "CLK":
+                    found.add("gate")
+                elif sink in clocks and not GATE_CELL.match(cell):
+                    found.add("gate" if feeds_gates_only(sink) else "other")
+                else:
+                    found.add("other")
+        reach[name] = found == {"gate"}
+        return reach[name]
+
+    drivers = [name for name in clocks if not GATE_CELL.match(instances[name][0]) and feeds_gates_only(name)]
+    if not drivers:
+        fail("no clock cell drives the inferred gates alone")
+    driver_set = set(drivers)
+    top_drivers = [name for name in drivers if clock.drivers[clock.inputs(name)[0]][0] not in driver_set]
+    kinds = collections.defaultdict(lambda: [0, 0.0])
+    for name in drivers:
+        if re.match(r"^clock_tap_\d+_gates_\d+$", name):
+            kind = "group drivers"
+        elif re.match(r"^clock_tap_\d+_gates[A-Z]$", name):
+            kind = "gate drivers"
+        else:
+            kind = "delay cells in front of them"
+        kinds[kind][0] += 1
+        kinds[kind][1] += sum(power[name][1:])
+    gate_internal = sum(power[name][1] + power[name][3] for name in inferred)
+    gclk_nets = sum(power[name][2] for name in inferred)
+    above = sum(clock.input_share(name) for name in top_drivers)
+    overhead = gate_internal + sum(value for _, value in kinds.values()) + above
+    cost = overhead / len(inferred)
+    cost_all = (overhead + gclk_nets) / len(inferred)
+    drive = (overhead - gate_internal) / len(inferred)
+
+    # a gate cell's own power grows with its enable, as its output switches more: a straight line through the
+    # run's gates prices a gate at a given enable
+    points = []
+    for name in inferred:
+        row = gate_rows[name]
+        if not row["edges"]:
+            fail(f"gate {name} saw no clock edge in the workload")
+        points.append((row["enabled"] / row["edges"], power[name][1] + power[name][3]))
+    mean_x = sum(x for x, _ in points) / len(points)
+    mean_y = sum(y for _, y in points) / len(points)
+    spread_x = sum((x - mean_x) ** 2 for x, _ in points)
+    if not spread_x:
+        fail("every inferred gate has the same enable share, no line through their power")
+    slope = sum((x - mean_x) * (y - mean_y) for x, y in points) / spread_x
+    intercept = mean_y - slope * mean_x
+
+    def gate_cost(enabled):
+        return intercept + slope * enabled + drive
+
+    # the leaf buffers that ungated registers hang on: full-rate clk_core leaves that drive registers alone
+    leaves = []
+    for name in clocks:
+        cell, pins = instances[name]
+        if not name.startswith("clkbuf_leaf_") or GATE_CELL.match(cell):
+            continue
+        outputs = pins.get("X", []) + pins.get("Y", [])
+        if len(outputs) != 1 or clock.root(outputs[0]) != "clk_core":
+            continue
+        if clock.toggles(name, "X" if "X" in pins else "Y") < 0.99 * core_rate:
+            continue
+        sinks = clock.sinks[outputs[0]]
+        if not sinks or not all(REGISTER_CELL.match(instances[sink][0]) for sink, _ in sinks):
+            continue
+        leaves.append((name, len(sinks), power[name][1] + power[name][3], clock.input_share(name)))
+    if not leaves:
+        fail("no full-rate clk_core leaf buffer drives registers alone")
+    leaf_sinks = sum(leaf[1] for leaf in leaves)
+    leaf_cost = sum(leaf[2] + leaf[3] for leaf in leaves) / leaf_sinks
+
+    # banks of the synthesis and the gate cells that drive them
+    members = collections.defaultdict(list)
+    for source, gate in registers.items():
+        if gate is not None and gate.startswith("clockgate$"):
+            members[gate].append(source)
+    copies = collections.defaultdict(list)
+    for name in inferred:
+        copies[re.sub(r"_copy\d+$", "", name)].append(name)
+    if set(copies) != set(members):
+        fail(f"{len(set(copies) ^ set(members))} gates differ between the synthesis and the routed netlist, such as "
+             f"{sorted(set(copies) ^ set(members))[0]}")
+    # an output net that never toggled takes the mean ratio of net to pin capacitance of those that did
+    ratios = [(capacitance, sum(cap for _, _, cap in sinks)) for capacitance, sinks
+              in (clock.net(instances[name][1]["GCLK"][0])[1::2] for name in inferred) if capacitance]
+    if not ratios:
+        fail("no inferred gate's output net toggled in the run")
+    net_ratio = sum(total for total, _ in ratios) / sum(pins for _, pins in ratios)
+
+    banks = []
+    for gate in sorted(members, key=natural_key):
+        sources = members[gate]
+        cells = copies[gate]
+        register_cells = []
+        for source in sources:
+            name, cell, net, root = register_clock(source)
+            if not root.startswith("gate ") or root[5:] not in cells:
+                fail(f"register {source} of bank {gate} is clocked from {root}")
+            register_cells.append(cell)
+        fractions = set()
+        for name in cells:
+            row = gate_rows[name]
+            if not row["edges"]:
+                fail(f"gate {name} saw no clock edge in the workload")
+            if abs(row["gated"] - row["enabled"]) > max(4, 0.001 * row["edges"]):
+                fail(f"gate {name}: {row['gated']} GCLK edges against {row['enabled']} enabled edges")
+            fractions.add(round(row["enabled"] / row["edges"], 6))
+        if max(fractions) - min(fractions) > 0.001:
+            fail(f"the copies of gate {gate} see different enables: {sorted(fractions)}")
+        enabled = sum(gate_rows[name]["enabled"] for name in cells) / sum(gate_rows[name]["edges"] for name in cells)
+        run_enabled = (sum(clock.toggles(name, "GCLK") for name in cells)
+                       / sum(clock.toggles(name, "CLK") for name in cells))
+        rate = clock.toggles(cells[0], "CLK")
+        pins = sum(liberty.energy(cell, "CLK", slew) for cell in register_cells) * 1e-12 * rate / 2
+        net_power = 0.0
+        estimated = False
+        for name in cells:
+            switching, capacitance, _, sinks = clock.net(instances[name][1]["GCLK"][0])
+            if capacitance is None:
+                capacitance = sum(cap for _, _, cap in sinks) * net_ratio
+                estimated = True
+            net_power += capacitance * 1e-12 * volts ** 2 * rate / 2
+        full = pins + net_power
+        saving = full * (1 - enabled)
+        charge = sum(power[name][1] + power[name][3] for name in cells) + drive * len(cells)
+        credit = leaf_cost * len(sources)
+        banks.append({"gate": gate, "copies": len(cells) - 1, "bits": len(sources),
+                      "unit": collections.Counter(s.split(".")[0] for s in sources).most_common(1)[0][0],
+                      "enabled": enabled, "run_enabled": run_enabled, "pins": pins, "net": net_power,
+                      "estimated": estimated, "saving": saving, "cost": charge, "credit": credit,
+                      "net_saving": saving - charge + credit, "plain": saving - cost_all * len(cells),
+                      "sources": sources, "cells": cells})
+    if len(banks) != len({bank["gate"] for bank in banks}):
+        fail("a bank is listed twice")
+    per_bit = sum(bank["pins"] + bank["net"] for bank in banks) / sum(bank["bits"] for bank in banks)
+    losing = [bank for bank in banks if bank["net_saving"] < 0]
+    losing_plain = [bank for bank in banks if bank["plain"] < 0]
+
+    # threshold: the enable share above which a bank's gate costs more than it saves
+    def threshold(width, gates):
+        """The enable share at which full x width x (1 - e) = gates x gate_cost(e) - width x leaf credit."""
+        share = (width * (per_bit + leaf_cost) - gates * (intercept + drive)) / (width * per_bit + gates * slope)
+        return min(max(share, 0.0), 1.0)
+
+    def plain_threshold(width):
+        return max(0.0, 1 - cost_all / (width * per_bit))
+
+    widths = sorted({bank["bits"] for bank in banks})
+    most = max(bank["copies"] for bank in banks) + 1
+    threshold_rows = []
+    for width in range(min(widths), max(widths) + 1):
+        same = [bank for bank in banks if bank["bits"] == width]
+        threshold_rows.append([width, len(same), f"{width * per_bit * 1e6:.2f}"]
+                              + [f"{threshold(width, gates):.3f}" for gates in range(1, most + 1)]
+                              + [f"{plain_threshold(width):.3f}",
+                                 sum(1 for bank in same if bank["net_saving"] < 0),
+                                 sum(1 for bank in same if bank["plain"] < 0)])
+
+    cost_rows = [["inferred gates (internal and leakage)", len(inferred), mw(gate_internal),
+                  f"{gate_internal / len(inferred) * 1e6:.2f}"]]
+    for kind in ("group drivers", "gate drivers", "delay cells in front of them"):
+        count, value = kinds.get(kind, [0, 0.0])
+        cost_rows.append([kind, count, mw(value), f"{value / len(inferred) * 1e6:.2f}"])
+    cost_rows.append(["their inputs' share of the quarter nets", len(top_drivers), mw(above),
+                      f"{above / len(inferred) * 1e6:.2f}"])
+    cost_rows.append(["cost of a gate with its drivers", "", mw(overhead), f"{cost * 1e6:.2f}"])
+    cost_rows.append(["gates' output nets (GCLK)", len(inferred), mw(gclk_nets),
+                      f"{gclk_nets / len(inferred) * 1e6:.2f}"])
+    cost_rows.append(["all of it, GCLK nets included", "", mw(overhead + gclk_nets), f"{cost_all * 1e6:.2f}"])
+    fit_rows = [[f"{enabled:.2f}", f"{(intercept + slope * enabled) * 1e6:.2f}", f"{drive * 1e6:.2f}",
+                 f"{gate_cost(enabled) * 1e6:.2f}"] for enabled in (0.0, 0.25, 0.5, 0.75, 1.0)]
+    leaf_rows = [["full-rate clk_core leaf buffers", len(leaves), leaf_sinks,
+                  mw(sum(leaf[2] for leaf in leaves)), mw(sum(leaf[3] for leaf in leaves)), f"{leaf_cost * 1e6:.3f}"]]
+    tables.append(("gate_cost.txt", f"Cost of an inferred clock gate in {args.label}, from the power table of the "
+                                  f"{args.run_name} run (tt_025C_1v80)", [
+        ("", ["part", "cells", "mW", "uW_a_gate"], cost_rows,
+         ["",
+          "A gate's drivers are the clock cells whose clock reaches inferred gates and nothing else. Copies of a",
+          "gate count as gates. The GCLK nets carry the registers' clock and are counted with the registers in",
+          "the saving, so the cost charged to a gate leaves them out."]),
+        ("A gate at a given enable share, uW", ["enabled", "gate_cell", "drivers", "cost"], fit_rows,
+         ["",
+          f"The gate cell's internal power and leakage follow {intercept * 1e6:.2f} + {slope * 1e6:.2f} x enabled uW,",
+          f"the line through the run's {len(inferred)} gates against their counted enable. A bank is charged its",
+          "own gates' power from the run and the drivers' share for each of them."]),
+        ("Leaf buffers that ungated registers need", ["leaves", "buffers", "register sinks", "internal_mw",
+                                                    "input_share_mw", "uW_a_register"], leaf_rows,
+         ["",
+          "A register without a gate hangs on a leaf buffer of the tree. Its share of the leaf buffers'",
+          "internal power and of the tap nets above them is credited to a gate, which takes the register off",
+          "the leaf."]),
+        ("Threshold by bank width", ["bits", "banks", "full_uW"]
+         + [f"{gates}_gate" + ("s" if gates > 1 else "") for gates in range(1, most + 1)]
+         + ["plain", "losing", "plain_losing"], threshold_rows,
+         ["",
+          f"full_uW is the clock power of a bank's registers and output net at every edge ({per_bit * 1e6:.3f} uW a",
+          "bit, the mean over every gated register). A bank's gate costs more than it saves once its enable is",
+          "high on a larger share e of edges than where width x full x (1 - e) = gates x cost(e) - width x leaf",
+          "credit, given for a bank on one gate and on a gate with copies. 'plain' is the one-gate threshold",
+          f"with {cost_all * 1e6:.2f} uW a gate, GCLK nets included, and no leaf credit. 'losing' counts the banks",
+          "whose own figures give a negative saving."])]))
+
+    bank_rows = []
+    for bank in sorted(banks, key=lambda bank: (bank["net_saving"] >= 0, bank["net_saving"])):
+        bank_rows.append([bank["gate"], bank["bits"], bank["copies"], bank["unit"], f"{bank['enabled']:.4f}",
+                          f"{bank['run_enabled'] - bank['enabled']:+.4f}",
+                          f"{bank['pins'] * 1e6:.2f}", f"{bank['net'] * 1e6:.2f}" + ("*" if bank["estimated"] else ""),
+                          f"{bank['saving'] * 1e6:.2f}", f"{bank['cost'] * 1e6:.2f}", f"{bank['credit'] * 1e6:.2f}",
+                          f"{bank['net_saving'] * 1e6:.2f}", f"{bank['plain'] * 1e6:.2f}"])
+    spread = max(abs(bank["run_enabled"] - bank["enabled"]) for bank in banks)
+    tables.append(("banks.txt", f"Inferred gates of {args.label}: enable measured in the workload and saving, uW", [
+        ("", ["gate", "bits", "copies", "unit", "enabled", "run-count", "pins_uW", "net_uW", "saving", "cost",
+              "leaf_credit", "net", "plain_net"], bank_rows,
+         ["",
+          "'enabled' is the share of the gate's CLK edges with GATE high, counted at every edge of the workload",
+          f"({counts['time_ns'] / 1e6:.3f} ms). 'run-count' is the sign-off run's GCLK toggles over CLK toggles less",
+          f"that share (at most {spread:.4f} apart). pins_uW and net_uW are the registers' clock pins and the",
+          f"output net at every edge (* the net never toggled: its pins' capacitance times {net_ratio:.2f}, the mean",
+          "ratio of the nets that did). saving = (pins + net) x (1 - enabled), cost = the gate's and its copies'",
+          "own power in the run and their drivers' share, net = saving - cost + leaf_credit, plain_net = saving less "
+          f"{cost_all * 1e6:.2f} uW a gate and copy",
+          "(GCLK nets included) and no credit. Sorted by net."])]))
+
+    # the registers of losing banks, as synthesis patterns
+    chosen = {source for bank in losing for source in bank["sources"]}
+    patterns = name_patterns(chosen, set(registers)) if chosen else []
+    lines = [f"# generated by scripts/power_analysis.py gating (make power-analysis-1.3), from the {args.run_name} "
+             "sign-off run and a workload run of 1.2's routed netlist",
+             f"# Registers of the {len(losing)} banks of {args.label} whose clock gate costs more than it saves "
+             f"({len(chosen)} registers)",
+             "set clock_gate_ungated {"]
+    lines += [f"    {pattern}" for pattern in patterns]
+    lines += ["}", ""]
+    for pattern in patterns:
+        if re.search(r"[\s{}\\\"$;]", pattern):
+            fail(f"register pattern {pattern!r} does not fit in a Tcl list")
+    tcl = "\n".join(lines)
+    by_unit = collections.defaultdict(lambda: [0, 0, 0.0])
+    for bank in losing:
+        entry = by_unit[bank["unit"]]
+        entry[0] += 1
+        entry[1] += bank["bits"]
+        entry[2] += bank["net_saving"]
+    tables.append(("ungated.txt", f"Banks of {args.label} to leave ungated in release 1.3", [
+        ("", ["unit", "banks", "bits", "net_uW"],
+         [[unit, value[0], value[1], f"{value[2] * 1e6:.2f}"] for unit, value in sorted(by_unit.items())]
+         + [["total", len(losing), len(chosen), f"{sum(v[2] for v in by_unit.values()) * 1e6:.2f}"]],
+         ["",
+          f"{len(losing)} of {len(banks)} banks ({len(chosen)} of {sum(b['bits'] for b in banks)} registers) cost more "
+          f"than they save, written as {len(patterns)} patterns",
+          f"to {args.ungated}. Charging {cost_all * 1e6:.2f} uW a gate with no leaf credit would list "
+          f"{len(losing_plain)} banks ({sum(b['bits'] for b in losing_plain)} registers)."])]))
+
+    # SRAM clock pins
+    sram_rows = []
+    sram_total = deselected_total = pins_total = 0.0
+    for port in counts["ports"]:
+        name, pin = port["instance"], f"clk{port['port']}"
+        if name not in instances:
+            fail(f"SRAM {name} of the probe is not in the netlist")
+        if instances[name][1].get(pin, [None])[0] != port["clock"]:
+            fail(f"SRAM {name} pin {pin} is not on net {port['clock']}")
+        if not port["edges"]:
+            fail(f"SRAM {name}/{pin} saw no clock edge in the workload")
+        pin_power = clock.pin_energy(name, pin)
+        deselected = 1 - port["selected"] / port["edges"]
+        run_deselected = clock.activity.get(f"{name}.csb{port['port']}", (None, None))[1]
+        if run_deselected is None:
+            fail(f"no activity for pin {name}.csb{port['port']}")
+        saving = pin_power * deselected - gate_cost(1 - deselected)
+        sram_total += saving
+        deselected_total += pin_power * deselected
+        pins_total += pin_power
+        sram_rows.append([f"{name.replace('.u_macro', '')}/{pin}", port["cell"].replace("sky130_sram_", ""),
+                          mw(pin_power), port["edges"], port["selected"], f"{deselected:.4f}",
+                          f"{run_deselected - deselected:+.4f}", mw(pin_power * deselected), mw(saving)])
+    tied = [f"{name}/clk{port}" for name, (cell, pins) in sorted(instances.items()) if MACRO_CELL.match(cell)
+            for port in "01" if not any(p["instance"] == name and p["port"] == port for p in counts["ports"])]
+    for pin in tied:
+        name, clock_pin = pin.split("/")
+        if clock.toggles(name, clock_pin):
+            fail(f"SRAM pin {pin} toggles in the run but was not probed")
+    sram_rows.append(["total", "", mw(pins_total), "", "", "", "", mw(deselected_total), mw(sram_total)])
+    tables.append(("sram_pins.txt", f"SRAM clock pins of {args.label} and their deselected share of the workload, mW", [
+        ("", ["pin", "macro", "pin_mw", "edges", "selected", "deselected", "run-count", "deselected_mw", "saving"],
+         sram_rows,
+         ["",
+          "pin_mw is the clock pin's internal power in the sign-off model (typical Liberty at the run's clock slew",
+          f"of {slew:.3f} ns, charged on every rising edge). 'selected' counts the pin's rising edges with its csb",
+          "low in the workload run, 'run-count' is the sign-off run's share of time with csb high less the counted",
+          "share. saving is the deselected part less the cost of a gate with its drivers at the pin's select share.",
+          f"The {len(tied)} clk1 pins not listed are tied low and never toggle."])]))
+
+    # free-running stages
+    stage_rows = []
+    stage_total = plain_total = 0.0
+    strobe_rows = {row["stage"]: row for row in counts["strobes"]}
+    port_rows = {f"{row['instance'].replace('.u_macro', '')}/clk{row['port']}": row for row in counts["ports"]}
+    sources_by_base = collections.defaultdict(list)
+    for source in registers:
+        sources_by_base[vector_base(source)].append(source)
+        sources_by_base[source].append(source)
+    used = set()
+    for stage in FREE_STAGES:
+        sources = []
+        for base in stage["registers"]:
+            found = sorted(set(sources_by_base.get(base, [])), key=natural_key)
+            if not found:
+                fail(f"stage {stage['stage']}: no register {base}")
+            sources += found
+        if len(set(sources)) != len(sources) or used & set(sources):
+            fail(f"stage {stage['stage']}: a register is listed twice")
+        used |= set(sources)
+        full = 0.0
+        for source in sources:
+            if registers[source] is not None:
+                fail(f"stage {stage['stage']}: register {source} is already behind {registers[source]}")
+            name, cell, net, root = register_clock(source)
+            if root != stage["clock"]:
+                fail(f"stage {stage['stage']}: register {source} is clocked from {root}, not {stage['clock']}")
+            rate = clock.toggles(name, "CLK")
+            full += liberty.energy(cell, "CLK", slew) * 1e-12 * rate / 2 + clock.net(net)[2].get((name, "CLK"), 0.0)
+        strobe = stage["strobe"]
+        if strobe.startswith("sram "):
+            row = port_rows.get(strobe[5:])
+            if row is None:
+                fail(f"stage {stage['stage']}: SRAM port {strobe[5:]} was not probed")
+            high = row["selected"] / row["edges"]
+        else:
+            row = strobe_rows.get(stage["stage"])
+            if row is None or row["strobe"] != strobe:
+                fail(f"stage {stage['stage']}: strobe {strobe} was not probed")
+            if not row["edges"]:
+                fail(f"stage {stage['stage']}: strobe {strobe} saw no clock edge")
+            high = row["high"] / row["edges"]
+        gates = math.ceil(len(sources) / 8)
+        saving = full * (1 - high)
+        charge = gates * gate_cost(high)
+        net = saving - charge + len(sources) * leaf_cost
+        plain = saving - gates * cost_all
+        stage_total += max(net, 0.0)
+        plain_total += max(plain, 0.0)
+        stage_rows.append([stage["stage"], sources[0].split(".")[0], len(sources), strobe, f"{high:.4f}", gates,
+                           f"{full * 1e6:.1f}", f"{saving * 1e6:.1f}", f"{charge * 1e6:.1f}",
+                           f"{len(sources) * leaf_cost * 1e6:.1f}", f"{net * 1e6:.1f}", f"{plain * 1e6:.1f}"])
+    positive = [row for row in stage_rows if float(row[10]) > 0]
+    stage_rows.append(["total of the positive rows", "", sum(row[2] for row in positive), "", "",
+                       sum(row[5] for row in positive), "", "", "", "", f"{stage_total * 1e6:.1f}",
+                       f"{plain_total * 1e6:.1f}"])
+    tables.append(("free_stages.txt", f"Free-running stages of {args.label}: registers loaded on every edge whose "
+                                    "stage strobe could gate them, uW", [
+        ("", ["stage", "unit", "bits", "strobe", "strobe_high", "gates", "full_uW", "saving", "cost", "leaf_credit",
+              "net", "plain_net"], stage_rows,
+         ["",
+          "Each stage's registers have no enable today and take a clock on every edge. strobe_high is the share",
+          "of workload edges with the stage's strobe high (for an SRAM read register, the share of edges with the",
+          "macro selected, one cycle earlier). full_uW is their clock pins and leaf-net share at every edge, saving",
+          "its part on edges with the strobe low, cost a gate with its drivers at the strobe's share for every 8",
+          "bits, and leaf_credit the leaf buffers the registers leave. plain_net charges "
+          f"{cost_all * 1e6:.2f} uW a gate and no credit.",
+          "The rx_clk domain, the synchronizers and control flags are not candidates."])]))
+
+    writer = Writer(args.out, f"scripts/power_analysis.py gating, from the {args.run_name} sign-off run and a "
+                              "workload run of its routed netlist")
+    for name, title, sections in tables:
+        writer.write(name, title, sections)
+    Path(args.ungated).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.ungated).write_text(tcl)
+
+    print(f"gate cost {cost * 1e6:.2f} uW ({cost_all * 1e6:.2f} with GCLK nets), "
+          f"leaf credit {leaf_cost * 1e6:.3f} uW a register, {per_bit * 1e6:.3f} uW a gated bit at full rate")
+    print(f"{len(losing)} of {len(banks)} banks lose ({len(chosen)} registers, {len(patterns)} patterns); "
+          f"plain: {len(losing_plain)}")
+    print(f"SRAM pins: {sram_total * 1e3:.3f} mW saving; free-running stages: {stage_total * 1e3:.3f} mW "
+          f"(plain {plain_total * 1e3:.3f})")
+    print(f"tables in {args.out}, patterns in {args.ungated}")
+
+
 def read_split(folder):
     """Totals by class and by unit from the tables of a split."""
     tables = {}
@@ -1321,6 +2153,8 @@ def main():
     command.add_argument("--netlist", required=True)
     command.add_argument("--model", action="append", default=[], help="cell or SRAM simulation model")
     command.add_argument("--bench", action="append", default=[], help="testbench source, in compile order")
+    command.add_argument("--srams", action="store_true", help="also count each SRAM port's accesses")
+    command.add_argument("--strobes", action="store_true", help="also count the strobes of the free-running stages")
     command.add_argument("--out", required=True)
     command.set_defaults(run=probe)
 
@@ -1342,6 +2176,22 @@ def main():
     command.add_argument("--label", default="release 1.1", help="the release, for the tables' titles")
     command.add_argument("--out", required=True)
     command.set_defaults(run=table)
+
+    command = commands.add_parser("gating", help="SRAM clock pins, gate banks to leave ungated and free-running "
+                                                 "stages, from a sign-off run and a workload run of its netlist")
+    command.add_argument("--signoff", required=True, help="sign-off run folder")
+    command.add_argument("--netlist", required=True, help="routed netlist of the run's layout")
+    command.add_argument("--def", dest="def_file", required=True, help="DEF of the run's layout")
+    command.add_argument("--synth-netlist", required=True, help="synthesized netlist beside --registers")
+    command.add_argument("--registers", required=True, help="register record of the release synthesis")
+    command.add_argument("--counts", required=True, help="folder of probe --srams --strobes and its workload run")
+    command.add_argument("--liberty", required=True)
+    command.add_argument("--macro-liberty", action="append", default=[])
+    command.add_argument("--run-name", default="release-1.2")
+    command.add_argument("--label", default="release 1.2")
+    command.add_argument("--ungated", required=True, help="Tcl file of the registers to leave ungated")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=gating)
 
     command = commands.add_parser("compare", help="splits of several runs side by side")
     command.add_argument("--split", action="append", required=True, help="folder with classes.txt and units.txt")
