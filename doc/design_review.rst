@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and the
 plan. A second review of the plan, again by reading alone, added five cases (R2-1 to R2-5), a simulation probe of the
 frozen design one more (P-1), and reading the surviving mutants another (M-1). A review of the plan for release 1.1's
-ECO, by reading, added five more (E-1 to E-5), and one of the plan for release 1.2's power recovery four more (PR-1 to
-PR-4). Each row below gives the failing case,
+ECO, by reading, added five more (E-1 to E-5), one of the plan for release 1.2's power recovery four more (PR-1 to
+PR-4), and one of the plan for release 1.3's SRAM clock enables four more (RP-1 to RP-4). Each row below gives the
+failing case,
 its severity, the fix now in the design (or the reason for none), and the bench run or flow step that shows it.
 Bench runs are named as in ``design.json`` (``+test=NAME``).
 
@@ -309,4 +310,65 @@ Plan of release 1.2
        reference pins set aside, and the integration notes tell the SoC to take 1.2's SDCs and models.
      - ``build/1_2/handoff/drop_in.txt`` from ``make handoff-1.2``, and the timing-model check against the 1.2 block
        (``runs/release_1_2/model_check.txt``).
+
+Release 1.3 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RP-1
+     - high
+     - The plan took each macro's select for a registered signal and asked for an assertion that the macro is
+       selected only while its gate is open. Every unit forms ``cs`` combinationally in the cycle of the access
+       (u_pfb ``read_now || (write_now && !write_bank)``, u_symbuf through the scheduler's grant, u_vit from its state
+       decode), so that assertion compares a net with itself, and registering ``cs`` would move every access a
+       cycle late. The property the change rests on, that read data is used only after a selected read, was never
+       seen, because the two-state bench turns the model's unknown output into a value.
+     - The gate's enable is ``cs`` as each unit forms it, timed against the gate's clock. Each wrapper asserts that
+       the macro clock rises only while ``cs`` or ``scan_en`` is set (``port0_clock``, ``port1_clock``), and each
+       unit that captures read data asserts, where it uses the word, that the port was selected for a read two
+       cycles earlier (nine assertions in u_pfb, u_fft, u_eq, u_symbuf, u_vit and u_demap).
+     - ``make assertion-faults-1.3``: 13 bad RTL copies in ``faults/``, each stopping the testbench on its
+       assertion, and the unpatched RTL passing the workload; the unit benches pass on 1.3 (``runs/units_1_3.rst``).
+       The gates' enable paths are in the SRAM path report at ss and ff (``runs/release_1_3/sram_paths.txt``).
+   * - RP-2
+     - high
+     - The inherited clock scripts class every ``dlclkp`` cell on clk_core as a unit gate, hang it on a quarter gate
+       driver and pad it to the latest gated branch, and the SRAM step traces a macro pin back through buffers only,
+       so it skips a pin behind a gate. Each macro pin would arrive with the latest branch, outside the 0 to 0.2 ns
+       early window, and the SRAM write hold at ff would shrink by the same amount.
+     - An SRAM gate is found by its macro load and planned at its macro pin on a tap, never as a unit gate. Its
+       ``clock_sram_N`` buffer stands beside the tap's quarter driver, with the pin's padding in front of it, and
+       carries the wire to the gate, which stands at the pin. The route stage's clock ECO trims the buffer and its
+       padding as before.
+     - The clock report with every macro pin at ss and ff (``runs/release_1_3/clock_report.txt``), the SRAM write
+       hold at ff, and ``make gate-check-1.3``, which names the ten SRAM gates apart and fails on release 1.2's
+       netlist, whose macro pins are on buffers.
+   * - RP-3
+     - medium
+     - Enables on free-running stages were ranked by cycles with an unchanged value, an upper bound. u_pfb's stages
+       have a strobe high on 80% of cycles, so their gates at 1.2's measured 8.1 uW each cost more than they save,
+       and 62 of 1.2's own gates already did. Each added gate also joins the gate-group stage that left 1.2 29 ps
+       under the insertion cap.
+     - Free-running enables are left out of 1.3 and measured for later (``runs/power_1_3_analysis.rst``). 1.2's
+       banks whose gate costs more than it saves (51 banks, 386 registers, by the measured cost of each gate with
+       its drivers) keep their multiplexers (``flow_1_3/ungated.tcl``).
+     - Synthesis of 1.3 infers 507 gates for 3,755 registers; the power table of 1.3 beside 1.2's by class and unit
+       and the insertion margin at ss in ``runs/release_1_3.rst``.
+   * - RP-4
+     - medium
+     - 26 of 30 mutants are caught and 26 are needed, the bench is locked, and mutants are drawn from the RTL's
+       expressions, so any RTL change moves the draw. A stuck-open mutant of a new enable changes nothing at the
+       ports and survives, and one more survivor fails ``--release``.
+     - The gate's enable is the wrapper's ``cs`` port itself, so the change adds no expression of its own to draw
+       from. The mutant check ran on the 1.3 RTL before layout.
+     - ``runs/release_1_3/mutants_1_1.txt`` (``make mutants-1.3``): 26 of 30 and 16 of 20 caught, the same eight
+       survivors as 1.1's, no new survivor. Two mutants moved with the new text, both caught.
 

@@ -31,6 +31,26 @@ proc branch_sinks {net {through_gates 1}} {
     return $sinks
 }
 
+# A clock gate whose output drives an SRAM's clock pin
+proc sram_gate {inst} {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
+# The buffer that starts an SRAM clock pin's branch, in front of the pin's gate where it has one
+proc sram_buffer {iterm} {
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[sram_gate $driver]} {
+        set driver [[[[$driver findITerm CLK] getNet] getFirstOutput] getInst]
+    }
+    return $driver
+}
+
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }

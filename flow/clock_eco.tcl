@@ -27,8 +27,8 @@ proc eco_branches {} {
     set branches {}
     foreach inst [$::block getInsts] {
         if {![string match clock_sram_* [$inst getName]]} continue
-        set pin [lindex [lmap iterm [[[$inst findITerm X] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
-        lappend branches [list [$inst getName] [list [$inst getName] A] [list $pin] clk_core -0.16 -0.04]
+        set pins [branch_sinks [[$inst findITerm X] getNet]]
+        lappend branches [list [$inst getName] [list [$inst getName] A] $pins clk_core -0.16 -0.04]
     }
     set ctl_net [[$::block findBTerm clk_ctl] getNet]
     set first [lindex [lmap iterm [$ctl_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
@@ -50,6 +50,11 @@ proc register_branches {} {
         foreach iterm [[$output getNet] getITerms] {
             if {![$iterm isInputSignal]} continue
             set padded 0
+            set first $iterm
+            while {[string match clock_pad* [[$first getInst] getName]]} {
+                set first [lindex [lmap load [[[[$first getInst] findITerm X] getNet] getITerms] { if {[$load isInputSignal]} { set load } else continue }] 0]
+            }
+            if {[string match clock_sram_* [[$first getInst] getName]]} continue
             while {[string match clock_pad* [[$iterm getInst] getName]]} {
                 set padded 1
                 set iterm [lindex [lmap load [[[[$iterm getInst] findITerm X] getNet] getITerms] { if {[$load isInputSignal]} { set load } else continue }] 0]
@@ -204,11 +209,20 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [$inst getLocation]
 }
 set changed 0
+
+# The register branches' windows stay where the register mean lay before any change. Measured against the mean as
+# it moves, each branch raised toward a late floor raised the windows of the next, and the whole clock climbed.
+# The SRAM and clk_ctl windows follow the mean that the register branches leave.
+set first_core [mean_arrival [branch_sinks [[$block findBTerm clk_core] getNet]] clk_core]
+proc eco_core {resize} {
+    if {!$resize} { return $::first_core }
+    return [mean_arrival [branch_sinks [[$::block findBTerm clk_core] getNet]] clk_core]
+}
 foreach branch $branches routed_offset $routed estimated_offset $estimated {
     lassign $branch name input sinks clock low high resize
 
     # A branch below one already changed (an SRAM pin behind a padded tap) starts from the estimated shift.
-    set core [mean_arrival [branch_sinks [[$block findBTerm clk_core] getNet]] clk_core]
+    set core [eco_core $resize]
     set estimate [expr {[mean_arrival $sinks $clock] - $core}]
     set offset [expr {$routed_offset + $estimate - $estimated_offset}]
     set estimated_offset $estimate
@@ -225,7 +239,7 @@ foreach branch $branches routed_offset $routed estimated_offset $estimated {
         foreach trial [eco_trials $input $resize] {
             set undo [eco_apply $input $trial]
             estimate_parasitics -placement
-            set core [mean_arrival [branch_sinks [[$block findBTerm clk_core] getNet]] clk_core]
+            set core [eco_core $resize]
             set estimate [expr {[mean_arrival $sinks $clock] - $core}]
             set foretold [expr {$offset + $estimate - $estimated_offset}]
             eco_undo $input $undo

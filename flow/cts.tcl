@@ -45,6 +45,23 @@ proc add_buffer {name cell x y input} {
     return $inst
 }
 
+# An SRAM gate's own buffer, beside the quarter driver that feeds the gate's tap. The gate adds about 0.35 ns
+# at ss, so the pin's branch has to start ahead of the tap to reach the pin before the registers. The buffer
+# carries the wire of up to a millimetre to the gate, which would otherwise load the tap.
+proc sram_branch_buffer {gate_clock} {
+    set tap [[[$gate_clock getNet] getFirstOutput] getInst]
+    set quarter_net [[$tap findITerm A] getNet]
+    if {![string match clock_quarter_* [[[$quarter_net getFirstOutput] getInst] getName]]} {
+        error "SRAM gate [[$gate_clock getInst] getName]: its tap [$tap getName] is not on a quarter"
+    }
+    lassign [[$quarter_net getFirstOutput] getAvgXY] found x y
+    set count [llength [lmap inst [$::block getInsts] { if {[string match clock_sram_* [$inst getName]]} { set inst } else continue }]]
+    set name clock_sram_$count
+    $gate_clock disconnect
+    add_buffer $name sky130_fd_sc_hd__clkbuf_16 [expr {$x / double($::dbu)}] [expr {$y / double($::dbu) + 6}] $quarter_net
+    $gate_clock connect [$::block findNet ${name}_net]
+}
+
 # Trunk and H-tree
 # The trunk and both levels of the H run on met3 and met4, on met4 at twice the width and spacing, so that
 # their delay hardly depends on the neighbours. On met3 the wider rule found no straight way past the power
@@ -171,6 +188,20 @@ foreach inst $macros {
         if {$net eq "NULL"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
+
+        # A pin behind its own clock gate keeps the gate beside it, and its buffer stands at the quarter.
+        if {[sram_gate [$driver getInst]]} {
+            set gate_clock [[$driver getInst] findITerm CLK]
+            if {[lsearch $tap_nets [[$gate_clock getNet] getName]] >= 0} {
+                sram_branch_buffer $gate_clock
+            }
+            set buffer [sram_buffer $iterm]
+            if {![string match clock_sram_* [$buffer getName]]} {
+                error "SRAM gate [[$driver getInst] getName] has no buffer of its own"
+            }
+            lappend srams $iterm
+            continue
+        }
         while {[$driver getNet] ne "NULL" && [lsearch $tap_nets [[$driver getNet] getName]] < 0} {
             set input [[$driver getInst] findITerm A]
             if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} break
@@ -205,7 +236,7 @@ proc branch_inputs {} {
     set inputs {}
     foreach net $::quarter_nets {
         foreach iterm [[$::block findNet $net] getITerms] {
-            if {[$iterm isInputSignal]} { lappend inputs $iterm }
+            if {[$iterm isInputSignal] && ![string match clock_sram_* [[$iterm getInst] getName]]} { lappend inputs $iterm }
         }
     }
     return $inputs
@@ -228,9 +259,13 @@ dict for {iterm mean} [branch_means] {
 }
 close $file
 
+# On the placement's estimates a branch whose tap reaches far SRAM gates or far gate groups can come out up to
+# 0.18 ns later than on the routed wires, and padding every branch up to it set the clock's insertion. Branches
+# are padded up to a little below the latest, and the route stage's clock ECO sets them again on extracted wires.
 set pads {}
 set means [branch_means]
-set latest [tcl::mathfunc::max {*}[dict values $means]]
+if {![info exists branch_allowance]} { set branch_allowance 0.0 }
+set latest [expr {[tcl::mathfunc::max {*}[dict values $means]] - $branch_allowance}]
 dict for {iterm mean} $means {
     set sinks [branch_sinks [[branch_output $iterm] getNet]]
     lappend pads {*}[pad_branch $iterm $sinks clk_core $latest clock_pad]
@@ -239,7 +274,7 @@ dict for {iterm mean} $means {
 # SRAM delay
 set core_mean [mean_arrival [branch_sinks $port_net] clk_core]
 foreach iterm $srams {
-    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    set driver [sram_buffer $iterm]
     lappend pads {*}[pad_branch [$driver findITerm A] [list $iterm] clk_core [expr {$core_mean - 0.05}] clock_pad]
 }
 
@@ -273,7 +308,8 @@ foreach net $trunk_nets {
 foreach pad $pads {
     set_dont_touch $pad
 }
-foreach name [concat [lmap buffer $rx_buffers { lindex $buffer 0 }] [lmap iterm $srams { [[[$iterm getNet] getFirstOutput] getInst] getName }]] {
+foreach name [concat [lmap buffer $rx_buffers { lindex $buffer 0 }] [lmap iterm $srams { [sram_buffer $iterm] getName }] \
+        [lmap iterm $srams { [[[$iterm getNet] getFirstOutput] getInst] getName }]] {
     set_dont_touch $name
 }
 

@@ -69,6 +69,20 @@ proc load_slew {inst} {
     return $worst
 }
 
+# A smaller cell must not make its registers the clock's latest: a gate driver taken down to clkbuf_8 left its
+# groups, which have no delay cell to lose, 0.1 ns over the register mean and set the insertion.
+set latest_allowed [expr {$target + 0.06}]
+proc latest_below {inst} {
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+    set latest 0.0
+    foreach iterm [branch_sinks [$output getNet]] {
+        if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} continue
+        set time [sink_arrival [get_pins [pin_name $iterm]] clk_core $::slow_scene]
+        if {$time ne "" && $time > $latest} { set latest $time }
+    }
+    return $latest
+}
+
 set resized_clock 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -86,7 +100,7 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
         replace_cell $name $cell
         set inst [$block findInst $name]
-        if {[load_slew $inst] <= $clock_slew_ss} break
+        if {[load_slew $inst] <= $clock_slew_ss && [latest_below $inst] <= $latest_allowed} break
         replace_cell $name $original
         set inst [$block findInst $name]
     }
@@ -141,7 +155,9 @@ foreach name $groups {
     set box [$driver getBBox]
     set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    while {$mean < $target - 0.06 && $added < 4} {
+    # A group that has just lost a delay cell takes none back, since a new cell's delay on these estimates came out
+    # up to 0.11 ns short of the routed one.
+    while {$mean < $target - 0.06 && $added < 4 && !$removed} {
         set pad [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins [$driver getName]/A] \
             -location $location -buffer_name clock_group_pad -net_name clock_group_pad_net]
         set mean [group_mean $driver]

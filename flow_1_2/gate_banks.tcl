@@ -16,7 +16,7 @@ set bank_limit_um 100
 
 # The decoder's metric registers, 1,184 behind one unit gate, needed a tree one stage deeper than any tap's and
 # set the clock's insertion. A unit gate with more registers than this is copied in the same way.
-set unit_limit 600
+if {![info exists unit_limit]} { set unit_limit 600 }
 
 proc pin_place {iterm} {
     lassign [$iterm getAvgXY] found x y

@@ -176,6 +176,23 @@ for {set round 0} {$round < 20} {incr round} {
     }
 }
 if {[limits_broken]} { error "recover: limits broken by cells that were not resized" }
+
+# A smaller cell must still give its loads sharp edges. One whose loads now see more than this goes back: the
+# extraction after the reroute put such a net, a scan link from a buffer taken down to buf_1, at 1.05 ns against
+# the 1 ns limit.
+set downsized_slew_ceiling 0.6
+foreach name [dict keys $downsized] {
+    set output [lindex [lmap iterm [[$block findInst $name] getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set slew [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
+        if {$slew ne "" && $slew > $downsized_slew_ceiling} {
+            replace_cell $name [lindex [dict get $downsized $name] 2]
+            dict unset downsized $name
+            break
+        }
+    }
+}
 set candidates [lmap candidate $candidates { if {[dict exists $downsized [lindex $candidate 1]]} { set candidate } else continue }]
 set kept [llength $candidates]
 while {$kept > 0} {

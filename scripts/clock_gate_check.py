@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Clock gates of a netlist: every gate's test enable on scan_en, and no gate clocked through another gate."""
+"""Clock gates of a netlist: every gate's test enable on scan_en, no gate clocked through another gate, and the
+gates of the SRAM clock pins."""
 
 import argparse
 import re
@@ -11,6 +12,8 @@ THROUGH = re.compile(r"sky130_fd_sc_hd__(clk)?(buf|inv|dlybuf4s\d+|dlygate4sd\d+
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 OUTPUTS = ("X", "Y", "Q", "Q_N", "GCLK")
+MACRO = re.compile(r"sky130_sram_\w+$")
+MACRO_CLOCKS = ("clk0", "clk1")
 
 
 def read(path):
@@ -48,6 +51,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--enable", default="scan_en")
+    parser.add_argument("--sram-gates", type=int, help="SRAM clock pins that must each have a gate of their own")
     args = parser.parse_args()
 
     instances, drivers = read(args.netlist)
@@ -60,10 +64,47 @@ def main():
         root, driver = source(pins.get("CLK", ""), instances, drivers, THROUGH)
         if driver is not None and GATE.match(instances[driver][0]):
             faults.append(f"{name}: clocked through the gate {driver}")
+
+    # SRAM gates: each running macro clock pin on a gate that drives that pin alone
+    sram_gates = []
+    if args.sram_gates is not None:
+        loads = {}
+        ties = set()
+        for name, (cell, pins) in instances.items():
+            for pin, net in pins.items():
+                if pin in ("LO", "HI") and net:
+                    ties.add(net)
+                elif pin not in OUTPUTS and net:
+                    loads.setdefault(net, []).append((name, pin))
+        for name, (cell, pins) in sorted(instances.items()):
+            if not MACRO.match(cell):
+                continue
+            for pin in MACRO_CLOCKS:
+                net = pins.get(pin, "")
+                if net == "" or net.startswith("1'") or net in ties:
+                    continue
+                driver = drivers.get(net)
+                if driver is None:
+                    faults.append(f"{name}/{pin}: clock on {net}, driven by no cell")
+                    continue
+                if not GATE.match(driver[1]):
+                    faults.append(f"{name}/{pin}: clock from {driver[0]} ({driver[1]}), not from a gate of its own")
+                    continue
+                others = [load for load in loads.get(net, []) if load != (name, pin)]
+                if others:
+                    faults.append(f"{name}/{pin}: its gate {driver[0]} also drives {others[0][0]}/{others[0][1]}")
+                    continue
+                sram_gates.append((driver[0], f"{name}/{pin}"))
+        if len(sram_gates) != args.sram_gates:
+            faults.append(f"{len(sram_gates)} SRAM clock pins on gates of their own, {args.sram_gates} expected")
+        for gate, pin in sram_gates:
+            print(f"SRAM gate {gate} -> {pin}")
+
     for fault in faults:
         print(fault)
     print(f"clock gates: {len(gates)}, test enable on {args.enable}: {len(gates) - sum('SCE' in f for f in faults)}, "
-          f"behind another gate: {sum('through the gate' in f for f in faults)}")
+          f"behind another gate: {sum('through the gate' in f for f in faults)}"
+          + (f", SRAM gates: {len(sram_gates)}" if args.sram_gates is not None else ""))
     sys.exit(1 if faults else 0)
 
 
