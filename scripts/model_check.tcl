@@ -134,28 +134,35 @@ foreach port [concat [all_inputs] [all_outputs]] {
 
 # Worst slack of the paths from or to the ports, with the ports that have any path. The worst path is reported
 # again for its capture edge and its clock reconvergence credit, which the path end objects do not give.
+# A path that ends at a pin whose only arc case analysis turns off, such as the mode multiplexer of a reset
+# synchronizer under a reset pin's max delay, checks no clock edge, and no model can hold it: such paths are left
+# out on both sides.
 proc worst {way ports edge delay} {
     set edge_filter [expr {$edge eq "" ? "" : [list -${edge}_to [get_clocks rx_clk]]}]
     set best ""
     set timed 0
     foreach port $ports {
-        set paths [find_timing_paths -$way $port {*}$edge_filter -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $paths]} continue
-        incr timed
+        set paths [find_timing_paths -$way $port {*}$edge_filter -path_delay $delay -group_path_count 200 -endpoint_path_count 1]
+        set clocked 0
         foreach path $paths {
+            if {[get_property $path endpoint_clock] eq ""} continue
+            set clocked 1
             set slack [get_property $path slack]
             if {$best eq "" || $slack < [lindex $best 0]} {
-                set best [list $slack $port [get_full_name [get_property $path startpoint]] \
-                    [get_full_name [get_property $path endpoint]]]
+                set best [list $slack $port [get_property $path startpoint] [get_property $path endpoint]]
             }
         }
+        incr timed $clocked
     }
     if {$best eq ""} {
         return [list none $timed - - - -]
     }
-    lassign $best slack port start end
+    lassign $best slack port start_pin end_pin
+    set start [get_full_name $start_pin]
+    set end [get_full_name $end_pin]
+    set ends [expr {$way eq "from" ? [list -to $end_pin] : [list -from $start_pin]}]
 
-    with_output_to_variable text [list report_checks -$way $port {*}$edge_filter -path_delay $delay -format json \
+    with_output_to_variable text [list report_checks -$way $port {*}$ends {*}$edge_filter -path_delay $delay -format json \
         -group_path_count 1 -endpoint_path_count 1]
     set detail ""
     foreach check [lrange [split [string map [list {"type":} \x01] $text] \x01] 1 end] {
