@@ -8,8 +8,9 @@ frozen design, as the run records name them.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/handoff/`` from the final database. The table gives, for each file, the
-stage that writes it, what was checked on it and by which run, and what was not checked.
+``make handoff-1.3`` builds release 1.3's views into ``build/1_3/handoff/`` from its recovered database. Earlier
+releases' views come from their release commits (``make release-1.2 RELEASE_TARGETS=signoff`` and so on). The table
+gives, for each file, the stage that writes it, what was checked on it and by which run, and what was not checked.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +27,9 @@ stage that writes it, what was checked on it and by which run, and what was not 
      - A top-level DRC with the block placed
    * - ``crx_top.lef``, the abstract
      - hand-off (``flow/handoff.tcl``), from the final database
-     - For 1.2, every pin shape with its pin shape and label in the GDS on the same layer, and all drawn metal inside
-       the obstructions and pins (``scripts/lef_gds_check.py``); pins equal to 1.1's in shape, layer, direction and use
+     - For 1.2 and 1.3, every pin shape with its pin shape and label in the GDS on the same layer, and all drawn metal
+       inside the obstructions and pins (``scripts/lef_gds_check.py``); pins equal to 1.1's in shape, layer, direction
+       and use (for 1.3 against ``reference/release_1_1/``)
      - For 1.0 and 1.1, the GDS; for every release, a top-level route over the block
    * - ``crx_top_ss_100C_1v60.lib``, ``crx_top_tt_025C_1v80.lib``, ``crx_top_ff_n40C_1v95.lib``, the timing models
      - hand-off, one session a corner, from the func constraints without the driving-cell lines
@@ -85,6 +87,18 @@ the one nearest each clock's mean arrival, and the new clock tree picks another.
 SDCs, timing models, netlist, SPEF and scan chain description together with its GDS, and keep none of 1.1's, since a
 pin that 1.1's files name may sit behind a clock gate in 1.2. The clock insertion figures below are release 1.0's,
 and the SoC balances its clocks by those of the release it takes (1.2's in ``runs/release_1_2/clock_report.txt``).
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 changes the RTL for lower power: each SRAM port is clocked through a clock gate on its select, and the
+block's function at the ports is 1.1's and 1.2's (``runs/release_1_3/rtl_equivalence.txt``). ``make signoff`` builds
+its views into ``build/1_3/handoff/``. The outline, the pins and their order, the SRAM places and the supply pins are
+those of 1.1 and 1.2. The abstract equals 1.1's pin for pin and is checked against the 1.3 GDS, ``constraints/``
+equals 1.1's, and the written SDCs equal 1.1's with the reference register of each port budget set aside
+(``build/1_3/handoff/drop_in.txt``). As for 1.2, the SoC takes all of 1.3's views together, GDS, abstract, timing
+models, netlist, SPEF, SDCs, capture skew report and scan chain description, and keeps none of an earlier release's,
+and it balances its clocks by 1.3's insertion (``runs/release_1_3/clock_report.txt``). 1.3 supersedes 1.2.
 
 Physical
 --------

@@ -195,7 +195,7 @@ Memories
 All nine memories are kit SRAM macros behind the wrappers ``crx_sram_256x32``, ``crx_sram_512x32`` and
 ``crx_sram_1024x8``. Read data follows the falling edge, so a read has half a cycle to reach its capture flop, which takes
 it with no logic in front and stands within 150 um of the data pins. Unused port 1 inputs are tied, with csb1 high and clk1
-low.
+low. From release 1.3 each port in use is clocked through a clock gate on its select (see Release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +523,43 @@ After routing, a scripted ECO gives each logic cell with over 3 ns of setup slac
 slack and sharp edges at its loads the next smaller size of its kind, and the router redoes the nets of every cell
 that changed. Clock cells, hold buffers, port buffers, the ``scan_en`` tree and the rx capture path keep their cells.
 
+Release 1.3 power recovery in the RTL
+-------------------------------------
+
+Release 1.3 takes the largest item that 1.2 left: the SRAM Liberty charges clock-pin energy on every rising edge,
+selected or not, and the ten clock pins in use drew 13.85 mW on cycles with their port deselected (u_eq, u_symbuf
+and u_vit are selected on about 4% of cycles, u_demap on 5%, u_fft on 29% and u_pfb on 83%). Each SRAM wrapper
+now clocks its macro through ``crx_clock_gate`` with the port's select ``cs`` (``cs1`` for port 1 of u_fft's work
+RAM) as enable and ``scan_en`` as test enable. Every unit forms ``cs`` combinationally in the cycle of the access,
+so the gate opens in that cycle and the macro samples on the edge that ends it, as before. The enable path runs
+from the select logic to the gate's enable pin and is timed against the gate's own clock, which leads the macro
+pin by the gate's delay. The unused port 1 of the single-port memories stays tied off. 1.3 drops into the SoC in
+place of 1.1 or 1.2: the function at the ports, the constraints, the outline, the pins and their order, the macro
+places and the power grid are unchanged.
+
+The kit's model drives its output unknown shortly after every rising edge and loads the read data after the
+falling edge of a selected cycle. With the clock stopped the output holds instead. So a read word is good for one
+capture, at the edge that ends the cycle after the read, and two assertions carry the change: each wrapper's macro
+clock rises only while ``cs`` or ``scan_en`` is set, and each unit that captures read data uses a captured word
+only two cycles after a selected read of its port (``faults/README.rst`` gives the nine assertions and the bad
+RTL that trips each one). A gate is worth its cost only where its enable is low on enough cycles. 1.2's gates cost
+about 8.1 uW each with their drivers, and 51 of its banks (386 registers) are left with their multiplexers in 1.3,
+because their enable is high so often that the gate costs more than it saves. 1.3's synthesis infers 507 gates for
+3,755 registers, and the netlist has 63,287 cells.
+
+The SRAM gates stand outside the gated tree. Each is planned at its macro pin on the nearest tap, as the pin was in
+1.0, but hangs on a ``clkbuf_16`` of its own (``clock_sram_N``) beside that tap's quarter driver, with the pin's
+delay cells in front of it. The gate adds about 0.35 ns at ss, which a branch starting below the tap could not
+absorb, and the buffer carries the wire of up to a millimetre to the gate, which would otherwise load the tap and
+slow its registers. The macro pin's window, 0 to 0.2 ns before the register mean at ss and ff, and the half-cycle
+read budget count the gate's delay directly.
+
+The insertion margin that 1.2 lost is won back where its latest sinks were. Unit gates with more than 150
+registers are copied, which takes a stage out of the decoder's metric tree and the detectors' line and detect
+trees. The route stage's clock ECO sets each register branch against the register mean as it stood before its
+changes, and the recovery stage no longer takes a clock cell down to a size that makes its registers the latest,
+nor pads a group again once it has lost a delay cell.
+
 RTL freeze
 ----------
 
@@ -534,3 +571,8 @@ Release 1.1 changes the detector alone, for design review M-1 and the assertion 
 change and the assertion are patches in ``eco/`` that the build applies to a copy of ``crx_stf_detect.sv``, so
 ``rtl/`` stays at the freeze and still builds release 1.0. The layout of 1.1 is an ECO on 1.0's, not a new run of
 the flow.
+
+Release 1.3 changes ``rtl/`` for the power goal that 1.2 left open (design review RP-1 to RP-4): the SRAM clock gates
+and their assertions, with 1.1's gain fix folded into ``crx_stf_detect.sv``. M-1's assertion stays in its patch,
+applied to a copy for simulation. Releases 1.0, 1.1 and 1.2 are rebuilt from their release commits
+(``make release-1.0``, ``release-1.1``, ``release-1.2``), which check their GDS digests.
