@@ -95,11 +95,20 @@ An empty expected digest (``RELEASE_1_2_DIGEST=``) fails with ``release 1.2: no 
 ``make release-check-1.0`` with no clone fails at the ``cd``. Both exit 2. The same check with the recorded digest
 passes.
 
+release-1.0 and release-1.1
+---------------------------
+
+Both ran later on the same machine, at 8 threads, while release 1.3's flow and sign-off ran beside them:
+
+=========== ========== ===================================================================================
+Target      Wall time  Result
+=========== ========== ===================================================================================
+release-1.0 3 min 58 s ``build/flow/final/crx_top.gds`` equal to the recorded digest b20dbd74...
+release-1.1 6 min 34 s the 1.0 GDS equal to b20dbd74... and ``build/eco/final/crx_top.gds`` to 71c6ffe2...
+=========== ========== ===================================================================================
+
 Not run
 -------
 
-release-1.0 and release-1.1 were not run, to keep the shared machine free. They were checked by ``make -n`` only.
-Their commands match the Makefiles of 47fa0a5 and c154a42: the targets exist, the GDS paths are those the
-commits' ``gds`` and ``eco-gds`` rules write, and every layout step takes 8 threads. Their digests are those of the
-Release 1.0 and Release 1.1 records (section make signoff), so those targets are not yet proven by a rebuild of
-their own. No ``RELEASE_TARGETS=signoff`` run was made for any release.
+No ``RELEASE_TARGETS=signoff`` run was made for any release, so the earlier releases' sign-off runs are those of
+their release records.
