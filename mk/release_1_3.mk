@@ -282,6 +282,9 @@ checks-final-1.3: $(R13)/tb/scan_shift_tb.sv
 	$(MAKE) compare-1.3
 
 # Power of 1.3 by class and unit from its sign-off run, beside 1.2's and 1.1's
+TT_LIB := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+MACRO_TT_LIBS := $(foreach macro,$(MACROS),$(KIT_REF)/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+
 power-1.3: $(call content,scripts/power_analysis.py)
 	test -f build/signoff/$(TOP)_1_3/report.json || { echo "no sign-off run of release 1.3"; exit 1; }
 	python3 scripts/power_analysis.py table --split-only --run-name release-1.3 --label "release 1.3" \

@@ -128,7 +128,8 @@ if {![llength $macros]} {
     error "no instance of $macro_masters in $database"
 }
 
-# Read paths leave the data outputs; write paths end at address, data, mask, select and write enable.
+# Read paths leave the data outputs; write paths end at address, data, mask, select and write enable. Where a
+# clock gate drives the port's clock pin, enable paths end at the gate's enable pin.
 set file [open $out.part w]
 puts $file "corner\tmode\tinstance\tmaster\tport\tkind\tcheck\tslack_ns\tmacro_pin\tfar_pin\tfar_clock\tunannotated"
 set rows 0
@@ -138,7 +139,17 @@ foreach entry [lsort -index 0 $macros] {
         set clock_pin [get_pins -quiet $name/clk$port]
         set read_pins [get_pins -quiet $name/dout$port*]
         set write_pins [get_pins -quiet [list $name/addr$port* $name/din$port* $name/wmask$port* $name/csb$port $name/web$port]]
-        foreach kind {read write} {
+        set enable_pins {}
+        set clock_net [get_nets -quiet -of_objects $clock_pin]
+        if {[llength $clock_net]} {
+            foreach driver [get_pins -quiet -of_objects $clock_net -filter "direction == output"] {
+                set gate [get_property $driver instance]
+                if {[string match *dlclkp* [get_name [get_property $gate liberty_cell]]]} {
+                    set enable_pins [get_pins [get_full_name $gate]/GATE]
+                }
+            }
+        }
+        foreach kind {read write enable} {
             foreach {side check} {max setup min hold} {
                 set worst [worst_path $side $kind [set ${kind}_pins]]
                 if {![llength $worst]} {
