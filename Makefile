@@ -36,7 +36,9 @@ FLOW_COMMON := flow/config.tcl flow/libraries.tcl
 SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 
 .PHONY: all
+.DEFAULT_GOAL := all
 
+# Release 1.3's layout and hand-off views; make signoff adds the sign-off run and the project's checks
 all: layout-1.3 handoff-1.3
 
 # SRAM views

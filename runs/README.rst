@@ -50,6 +50,12 @@ attempt-1           d78b7f8  whole sign-off      0 (latch)  0      +0.048   0   
 attempt-2           f571301  power check         -          -      -        -          -         -            power_1_2
 attempt-3           (b)      power check         -          -      -        -          -         -            power_1_2
 release-1.2         ba0cf44  make signoff, bars  0 (latch)  0      +0.057   0          0 (deck)  723,479      release_1_2
+power-analysis-1.3  7f3fb64  workload, counts    -          -      -        -          -         -            power_1_3_analysis
+rtl-checks-1.3      52c7b9c  RTL benches, proof  -          -      -        -          -         -            units_1_3
+bench-1.3           52c7b9c  bench, mutants      -          -      -        -          -         -            release_1_3
+clock-1.3 (a to f)  (c)      recovered layout    +1.037     0      +0.052   0          0         -            clock_1_3
+signoff-1.3         91382b8  whole sign-off      0 (latch)  0      +0.045   0          0 (deck)  727,539      release_1_3
+release-1.3         @RC@     make signoff, bars  0 (latch)  0      +0.045   0          0 (deck)  727,539      release_1_3
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -85,8 +91,21 @@ project's checks on 1.2's layout, its power by class and unit (``power/``, ``pow
 comparisons with 1.1 (``compare_1_1.txt``). ``crx_top_1_2_routed.png`` is 1.2's routed layout.
 ``signoff.csv`` holds ``crx_top_1_2`` for 1.2 (release-1.2).
 
+Release 1.3: ``power_1_3_analysis.rst`` records the power analysis on release 1.2 before the RTL change
+(``power_1_3_analysis/`` its tables), ``units_1_3.rst`` the unit benches on 1.3 and 1.1, ``rtl_equivalence_1_3.rst``
+the RTL check of 1.3 against 1.1, ``clock_1_3.rst`` the trials of 1.3's clock tree, and ``power_1_3.rst`` its power
+beside 1.2's and 1.1's. ``release_1_3.rst`` records the sign-off run signoff-1.3 in the development build and the
+release run release-1.3, ``make signoff`` from a clean clone and the sign-off command with the release bars on its
+build. ``release_1_3/`` holds the tables of the project's checks on 1.3's layout, its power by class and unit, the
+mutants beside 1.1's and the comparisons with 1.2 and 1.1. ``release_rebuilds.rst`` records the rebuilds of 1.0,
+1.1 and 1.2 from their release commits. ``crx_top_1_3_routed.png`` is 1.3's routed layout. ``signoff.csv`` holds
+``crx_top_1_3`` for 1.3 (release-1.3).
+
 (b) f571301 with banks of up to 16 bits in ``flow_1_2/config.tcl``, not committed. Only its power was signed off;
 the flow's own timing met, and clk_core's insertion reached 3.506 ns at ss, over the cap.
+
+(c) the trials of ``clock_1_3.rst`` ran on uncommitted versions of the clock scripts between 52c7b9c and 2689ba1;
+the figures are trial f's, the layout that 2689ba1 builds.
 
 Frozen floorplan
 ----------------

@@ -79,7 +79,8 @@ gates) is the price of the smaller banks. The largest candidates for a later rel
 SRAM clock pins while the chip select is high would save 13.85 mW in the sign-off model, because the SRAM Liberty
 charges the same clock-pin energy whether the macro is selected or not (u_eq, u_symbuf and u_vit memories are
 deselected on 96% of cycles). The registers that no gate covers, off rx_clk, hold their value on cycles worth at
-most 9.37 mW of clock power (u_csr, u_eq, u_pfb and u_frame_out lead). Gates behind the unit gates would add about
+most 9.451 mW of clock power (9.37 in the first version of this record, before the table was made again on the
+final 1.2 synthesis; see ``runs/power_1_3_analysis.rst``) (u_csr, u_eq, u_pfb and u_frame_out lead). Gates behind the unit gates would add about
 1.17 mW.
 
 Bad input

@@ -45,7 +45,7 @@ Most of what remains is out of reach without changing the RTL, which this releas
 Candidate for a later release                                        saving (mW) source
 ==================================================================== =========== ==============================
 SRAM clock pins gated while the memory is deselected                 13.85       ``runs/power_1_1/levers.txt``
-registers with no enable that hold their value (free-running stages)  at most 9.37 the same
+registers with no enable that hold their value (free-running stages)  at most 9.45 the same
 gates behind the 1.0 unit gates (a second level of gating)             1.17       the same
 ==================================================================== =========== ==============================
 

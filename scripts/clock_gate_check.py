@@ -13,6 +13,7 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S 
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 OUTPUTS = ("X", "Y", "Q", "Q_N", "GCLK")
 MACRO = re.compile(r"sky130_sram_\w+$")
+TIE_THROUGH = re.compile(r"sky130_fd_sc_hd__(clk)?(buf|inv)_\d+$")
 MACRO_CLOCKS = ("clk0", "clk1")
 
 
@@ -81,7 +82,9 @@ def main():
                 continue
             for pin in MACRO_CLOCKS:
                 net = pins.get(pin, "")
-                if net == "" or net.startswith("1'") or net in ties:
+                # A port held low may reach the pin through buffers and inverters that repair put in.
+                root, _ = source(net, instances, drivers, TIE_THROUGH)
+                if net == "" or net.startswith("1'") or net in ties or root in ties:
                     continue
                 driver = drivers.get(net)
                 if driver is None:
