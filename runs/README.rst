@@ -55,7 +55,7 @@ rtl-checks-1.3      52c7b9c  RTL benches, proof  -          -      -        -   
 bench-1.3           52c7b9c  bench, mutants      -          -      -        -          -         -            release_1_3
 clock-1.3 (a to f)  (c)      recovered layout    +1.037     0      +0.052   0          0         -            clock_1_3
 signoff-1.3         91382b8  whole sign-off      0 (latch)  0      +0.045   0          0 (deck)  727,539      release_1_3
-release-1.3         @RC@     make signoff, bars  0 (latch)  0      +0.045   0          0 (deck)  727,539      release_1_3
+release-1.3         91382b8  make signoff, bars  0 (latch)  0      +0.045   0          0 (deck)  727,539      release_1_3
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed

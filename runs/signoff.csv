@@ -44,3 +44,18 @@ crx_top_1_2,setup_slack_ns,0
 crx_top_1_2,synth_cells,63012
 crx_top_1_2,timed_endpoints,62428
 crx_top_1_2,wire_length_um,2.75259e+06
+crx_top_1_3,bench_symbol_cycles,2367
+crx_top_1_3,cell_area_um2,727539
+crx_top_1_3,core_area_um2,6.11067e+06
+crx_top_1_3,die_area_um2,6.21784e+06
+crx_top_1_3,die_aspect,1.4941
+crx_top_1_3,excepted_endpoints,29880
+crx_top_1_3,exceptions,18
+crx_top_1_3,hold_slack_ns,0.044547
+crx_top_1_3,max_delays_ns,13.333
+crx_top_1_3,period_ns,13.333
+crx_top_1_3,power_mw,95.8767
+crx_top_1_3,setup_slack_ns,0
+crx_top_1_3,synth_cells,63287
+crx_top_1_3,timed_endpoints,62292
+crx_top_1_3,wire_length_um,2.81203e+06
