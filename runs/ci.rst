@@ -1,6 +1,17 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit 914adb6 (release 1.3, 91382b8, with the gate check's mend), with an empty
+HOME and an empty build folder, 15 cores, nothing else running: exit 0 in 12 min 45 s (765 s). Model self-test, then
+release 1.3's bench through the sign-off command (design 14 of 14, bench 17 of 17, coverage 3 of 3, mutants passed
+with the same survivors), the fourteen unit benches and the equalizer's second run, the 13 SRAM assertion faults and
+the RTL check against 1.1 (660 of 670 points equal, the ten macro clock pins differing), beside 1.3's flow through
+stitching: constraints in func and shift mode, the early run on the stitched DEF, the stitched netlist equivalent
+to the RTL with the gating's hints, the floorplan and scan check and the clock gate check (543 gates, every SCE on
+scan_en, none behind another gate, the ten SRAM gates). The first try, on 91382b8 beside the release run, failed
+only at the gate check: on the stitched netlist the eight unused clk1 pins are held low through repair's buffers
+and inverters, which the check took for clocks without a gate; 914adb6 traces them to the tie cell.
+
 ``.ci/run`` in a fresh clone of commit f166a4f (release 1.2, ba0cf44, with the CI gate check's prerequisite), with
 an empty HOME and an empty build folder, 15 cores, beside the release run release-1.2 on the same machine: exit 0 in
 15 min 6 s (906 s). Model self-test, then release 1.2's bench through the sign-off command (design 14 of 14, bench 17
