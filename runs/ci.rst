@@ -1,6 +1,14 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit 8d75f0b (914adb6 with the release records), with an empty HOME and an empty
+build folder, 15 cores, on a newly started machine with nothing else running: exit 0 in 14 min 1 s (841 s), with the
+same results as the run on 914adb6 below: design 14 of 14, bench 17 of 17, coverage 3 of 3, mutants 2 of 2 items;
+stitch 0 faults in func and shift mode; the early run on the stitched DEF passed sdc, exceptions, constrained and
+placement; the stitched netlist EQUIVALENT to the RTL; 543 clock gates, every SCE on scan_en, none behind another,
+ten SRAM gates; the 13 assertion faults each caught; the RTL check 660 of 670 points equal, the ten macro clock pins
+differing. The lock check is not applicable in a clone, which holds no locked copy to compare with.
+
 ``.ci/run`` in a fresh clone of commit 914adb6 (release 1.3, 91382b8, with the gate check's mend), with an empty
 HOME and an empty build folder, 15 cores, nothing else running: exit 0 in 12 min 45 s (765 s). Model self-test, then
 release 1.3's bench through the sign-off command (design 14 of 14, bench 17 of 17, coverage 3 of 3, mutants passed
