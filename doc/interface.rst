@@ -542,12 +542,25 @@ Addresses are byte addresses. ``s`` is a slot (0 to 3) and ``k`` a bin (0 to 7).
        it begin, so one that is already under way when the core reset ends is not counted. The FIFO
        can overflow only if clk_core stops while samples arrive, which the clocking rules exclude.
        Samples lost while clk_core stands are then undercounted.
+   * - ``0x0FC``
+     - ``REVISION``
+     - RO
+     - ``0x00000104``
+     - [15:8] major and [7:0] minor release number, [31:16] 0. Added in release 1.4, whose value
+       it gives.
 
 Any other address in the 4 KB window is unmapped. A read of an unmapped address returns 0 with
 SLVERR, and a write to one is ignored with SLVERR. Writes to read-only registers are ignored with
 OKAY.
 
 All counters are 32 bits and stop at ``0xFFFFFFFF``. They clear only on the core reset.
+
+``ID`` reads ``0x43525801`` in every release, so software that checks it keeps working. Software
+tells the releases apart by ``REVISION``. Releases 1.0 to 1.3 do not have it, and there the address
+is unmapped: a read returns 0 with SLVERR. Release 1.1 changed the detectors' function, so software
+that must know whether the detectors take their start gain in the arming cycle reads ``REVISION``
+and treats SLVERR as a release from 1.0 to 1.3. The value is set by one tie cell per bit in the
+layout, so a later metal-only change can give it a new value.
 
 Slot configuration
 ~~~~~~~~~~~~~~~~~~

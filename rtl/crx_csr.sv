@@ -82,6 +82,8 @@ module crx_csr (
       return word[1] ? CLASS_CORE : CLASS_CONTROL;
     end else if (word >= 10'h020 && word <= 10'h036) begin
       return CLASS_CORE;
+    end else if (word == 10'h03F) begin
+      return CLASS_CONTROL;
     end
     return CLASS_UNMAPPED;
   endfunction
@@ -202,6 +204,43 @@ module crx_csr (
     end
   end
 
+  // REVISION (0x0FC) names the release: [15:8] major, [7:0] minor, so release 1.4 reads 0x00000104. Each bit
+  // is a constant module of its own (u_revision_NN), which the layout makes a tie cell of the same name.
+  logic [31:0] revision;
+
+  crx_revision_zero u_revision_00 (.value (revision[0]));
+  crx_revision_zero u_revision_01 (.value (revision[1]));
+  crx_revision_one  u_revision_02 (.value (revision[2]));
+  crx_revision_zero u_revision_03 (.value (revision[3]));
+  crx_revision_zero u_revision_04 (.value (revision[4]));
+  crx_revision_zero u_revision_05 (.value (revision[5]));
+  crx_revision_zero u_revision_06 (.value (revision[6]));
+  crx_revision_zero u_revision_07 (.value (revision[7]));
+  crx_revision_one  u_revision_08 (.value (revision[8]));
+  crx_revision_zero u_revision_09 (.value (revision[9]));
+  crx_revision_zero u_revision_10 (.value (revision[10]));
+  crx_revision_zero u_revision_11 (.value (revision[11]));
+  crx_revision_zero u_revision_12 (.value (revision[12]));
+  crx_revision_zero u_revision_13 (.value (revision[13]));
+  crx_revision_zero u_revision_14 (.value (revision[14]));
+  crx_revision_zero u_revision_15 (.value (revision[15]));
+  crx_revision_zero u_revision_16 (.value (revision[16]));
+  crx_revision_zero u_revision_17 (.value (revision[17]));
+  crx_revision_zero u_revision_18 (.value (revision[18]));
+  crx_revision_zero u_revision_19 (.value (revision[19]));
+  crx_revision_zero u_revision_20 (.value (revision[20]));
+  crx_revision_zero u_revision_21 (.value (revision[21]));
+  crx_revision_zero u_revision_22 (.value (revision[22]));
+  crx_revision_zero u_revision_23 (.value (revision[23]));
+  crx_revision_zero u_revision_24 (.value (revision[24]));
+  crx_revision_zero u_revision_25 (.value (revision[25]));
+  crx_revision_zero u_revision_26 (.value (revision[26]));
+  crx_revision_zero u_revision_27 (.value (revision[27]));
+  crx_revision_zero u_revision_28 (.value (revision[28]));
+  crx_revision_zero u_revision_29 (.value (revision[29]));
+  crx_revision_zero u_revision_30 (.value (revision[30]));
+  crx_revision_zero u_revision_31 (.value (revision[31]));
+
   // Read data of clk_ctl registers
   logic [31:0] control_value;
   logic [1:0]  control_slot;
@@ -216,6 +255,7 @@ module crx_csr (
       10'h002: control_value = {16'd0, bin_period};
       10'h003: control_value = {27'd0, irq_enable};
       10'h004: control_value = {27'd0, irq_status};
+      10'h03F: control_value = revision;
       default: begin
         if (access_word[0]) begin
           control_value = cca_threshold[control_slot];
