@@ -1,12 +1,25 @@
-# Bad RTL for release 1.3's SRAM assertions. Every patch in faults/ breaks a copy of the 1.3 RTL, and the testbench
-# on that copy must stop on the assertion named below. The unpatched copy must pass the workload.
+# Bad RTL for the SRAM assertions of releases 1.3 and 1.4, and for the REVISION checks of the 1.4 bench. Every
+# patch breaks a copy of a release's RTL, and the testbench on that copy must stop on the assertion or fail with
+# the check named below. The unpatched copy must pass the same run.
 
-FAULTS_13 = $(R13)/faults
 FAULT_THREADS := 4
 FAULT_BUILD_SECONDS := 900
 FAULT_RUN_SECONDS := 120
 FAULT_MODELS := $(sort $(wildcard tb/models/*.v))
 FAULT_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design_1_3.json"))["clocks"][0]["period_ns"])')
+
+# Release 1.3's RTL from its release commit with M-1's assertion, since rtl/ now holds release 1.4's
+RTL_1_3 := build/units/rtl_1_3
+RTL_1_3_FILES := $(addprefix $(RTL_1_3)/,$(notdir $(R13_RTL_FILES)))
+
+$(RTL_1_3)/.done: $(call content,eco/detector_assertion.patch)
+	rm -rf $(RTL_1_3)
+	mkdir -p $(RTL_1_3)
+	for file in $$(git ls-tree --name-only $(RELEASE_1_3_COMMIT) rtl/); do \
+		git show $(RELEASE_1_3_COMMIT):$$file > $(RTL_1_3)/$$(basename $$file); \
+	done
+	patch -s -p2 --no-backup-if-mismatch -d $(RTL_1_3) < eco/detector_assertion.patch
+	touch $@
 
 # Patch, the assertion that must fail and the bench run that reaches it
 FAULT_CASES := \
@@ -26,27 +39,30 @@ FAULT_CASES := \
 
 FAULT_NAMES := $(foreach case,$(FAULT_CASES),$(firstword $(subst :, ,$(case))))
 
-.PHONY: assertion-faults-1.3
+# Patch of faults/bench_1_4, the register that the failing check names and the bench run that reaches it
+REVISION_FAULT_CASES := \
+	revision_unmapped:REVISION:registers \
+	revision_writable:REVISION:registers \
+	revision_cca_alias:REVISION:registers
 
-# Each bench is built at four jobs and run on one thread, one after another, to leave the other cores to layout runs.
-# A run passes on its fault only when it stops on the named assertion. A patch that does not apply, a failed build,
-# a time-out, a crash, a run that ends by itself or a patch left out of FAULT_CASES fails the target.
-assertion-faults-1.3: override THREADS := $(FAULT_THREADS)
-assertion-faults-1.3: sources-1.3
-	test "$(sort $(basename $(notdir $(wildcard faults/*.patch))))" = "$(sort $(FAULT_NAMES))" \
-		|| { echo "faults/ holds other patches than FAULT_CASES names"; exit 1; }
-	rm -rf $(FAULTS_13)
-	mkdir -p $(FAULTS_13)
-	printf 'fault\tassertion\trun\tbuild_s\trun_s\tverdict\n' > $(FAULTS_13)/verdicts.tsv
-	for case in clean:none:workload $(FAULT_CASES); do \
+# $(call fault_runs,FOLDER,RTL,BENCH,CASES,PATCHES,PATTERN) builds the bench on a patched copy of the RTL for each
+# case NAME:LABEL:RUN, with the patch PATCHES/NAME.patch, and runs RUN. A case passes when the run does not pass
+# and its log has a line that matches PATTERN, in which LABEL stands for the case's label. A first case named clean
+# runs the unpatched copy, which must end in BENCH PASS. A patch that does not apply, a failed build, a time-out or
+# a crash fails the case. Each bench is built at four jobs and run on one thread, one after another, to leave the
+# other cores to layout runs.
+define fault_runs
+	rm -rf $(1)
+	mkdir -p $(1)
+	printf 'fault\tlabel\trun\tbuild_s\trun_s\tverdict\n' > $(1)/verdicts.tsv
+	for case in $(4); do \
 		IFS=: read -r name label test <<< "$$case"; \
-		folder=$(FAULTS_13)/$$name; \
+		folder=$(1)/$$name; \
 		mkdir -p $$folder/rtl; \
-		cp $(R13_RTL_FILES) $$folder/rtl/; \
-		printf '%s\n' $(addprefix $$folder/rtl/,$(notdir $(R13_RTL_FILES))) $(FAULT_MODELS) $(R13_BENCH_FILES) \
-			> $$folder/files.f; \
+		cp $(2) $$folder/rtl/; \
+		printf '%s\n' $(addprefix $$folder/rtl/,$(notdir $(2))) $(FAULT_MODELS) $(3) > $$folder/files.f; \
 		build_start=$$SECONDS; run_seconds=-; \
-		if [ $$name != clean ] && ! patch -s --fuzz=0 -d $$folder -p1 < faults/$$name.patch; then \
+		if [ $$name != clean ] && ! patch -s --fuzz=0 -d $$folder -p1 < $(5)/$$name.patch; then \
 			verdict="FAIL: the patch does not apply"; \
 		elif ! timeout $(FAULT_BUILD_SECONDS) \
 				$(call build_netlist_bench,$$folder/files.f,crx_tb,$$folder/obj,$$folder/build.log); then \
@@ -57,6 +73,7 @@ assertion-faults-1.3: sources-1.3
 				$(call run_netlist_bench,$$folder/obj,+test=$$test +period_ns=$(FAULT_PERIOD),$$folder/run.log) \
 				&& code=0 || code=$$?; \
 			run_seconds=$$((SECONDS - run_start)); \
+			pattern='$(6)'; pattern=$${pattern//LABEL/$$label}; \
 			if [ $$code -eq 124 ]; then \
 				verdict="FAIL: timed out after $(FAULT_RUN_SECONDS) s"; \
 			elif [ $$code -ge 128 ]; then \
@@ -66,15 +83,44 @@ assertion-faults-1.3: sources-1.3
 				then verdict="PASS: BENCH PASS"; else verdict="FAIL: the unpatched RTL does not pass (exit $$code)"; fi; \
 			elif grep -q '^BENCH PASS' $$folder/run.log; then \
 				verdict="FAIL: the bench passed"; \
-			elif line=$$(grep -m1 "[.]$$label\b" $$folder/run.log); then \
+			elif line=$$(grep -m1 -E "$$pattern" $$folder/run.log); then \
 				verdict="PASS: $$line"; \
 			else \
 				verdict="FAIL: stopped without $$label (exit $$code), see $$folder/run.log"; \
 			fi; \
 		fi; \
 		printf '%s\t%s\t%s\t%s\t%s\t%s\n' $$name $$label $$test "$${build_seconds:--}" $$run_seconds "$$verdict" \
-			| tee -a $(FAULTS_13)/verdicts.tsv; \
+			| tee -a $(1)/verdicts.tsv; \
 		unset build_seconds; \
 	done
-	column -t -s $$'\t' $(FAULTS_13)/verdicts.tsv
-	! cut -f6 $(FAULTS_13)/verdicts.tsv | grep -q '^FAIL'
+	column -t -s $$'\t' $(1)/verdicts.tsv
+	! cut -f6 $(1)/verdicts.tsv | grep -q '^FAIL'
+endef
+
+.PHONY: assertion-faults-1.3 assertion-faults-1.4 revision-faults-1.4
+
+# The two-state build stops on the first failed assertion, so the assertion faults match the assertion's scope
+# in that first message. A patch in faults/ that FAULT_CASES does not name fails the target.
+faults-listed:
+	test "$(sort $(basename $(notdir $(wildcard faults/*.patch))))" = "$(sort $(FAULT_NAMES))" \
+		|| { echo "faults/ holds other patches than FAULT_CASES names"; exit 1; }
+
+.PHONY: faults-listed
+
+assertion-faults-1.3: override THREADS := $(FAULT_THREADS)
+assertion-faults-1.3: faults-listed sources-1.3 $(RTL_1_3)/.done
+	$(call fault_runs,$(R13)/faults,$(RTL_1_3_FILES),$(R13_BENCH_FILES),clean:none:workload $(FAULT_CASES),faults,[.]LABEL\b)
+
+# The same patches on release 1.4's RTL, whose files other than crx_csr.sv are 1.3's
+FAULTS_14 := build/faults_1_4
+FAULT_BENCH_1_4 = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_1_4.json"))["bench"]["files"]))')
+
+assertion-faults-1.4: override THREADS := $(FAULT_THREADS)
+assertion-faults-1.4: faults-listed sources-1.4
+	$(call fault_runs,$(FAULTS_14)/assertions,$(R14_RTL_FILES),$(FAULT_BENCH_1_4),clean:none:workload $(FAULT_CASES),faults,[.]LABEL\b)
+
+# REVISION decoded as unmapped, held in a writable register, or with its writes landing in slot 1's CCA threshold:
+# the registers run must fail on a check of a register read after the fault.
+revision-faults-1.4: override THREADS := $(FAULT_THREADS)
+revision-faults-1.4: sources-1.4
+	$(call fault_runs,$(FAULTS_14)/revision,$(R14_RTL_FILES),$(FAULT_BENCH_1_4),clean:none:registers $(REVISION_FAULT_CASES),faults/bench_1_4,^BENCH FAIL.*LABEL)

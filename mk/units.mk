@@ -1,6 +1,6 @@
-# Unit testbenches of tests/units on release 1.3's RTL, and on release 1.1's as a baseline
+# Unit testbenches of tests/units on release 1.4's RTL, and on releases 1.3 and 1.1 as baselines
 
-.PHONY: units-1.3 units-1.1 unit-vectors
+.PHONY: units-1.4 units-1.3 units-1.1 unit-vectors unit-faults-1.4
 
 UNIT_BUILD := build/units
 UNIT_SOURCES := $(sort $(wildcard tests/units/crx_*_tb.sv))
@@ -46,6 +46,10 @@ UNIT_ARGS_crx_frame_out_tb = +vectors=$(call unit_folder,crx_frame_out_tb)
 UNIT_ARGS_crx_stf_detect_tb = +vectors=$(call unit_folder,crx_stf_detect_tb)
 UNIT_ARGS_crx_symbol_buffer_tb = +vectors=$(call unit_folder,crx_symbol_buffer_tb)
 
+# Arguments of a run on one release: REVISION is unmapped before 1.4
+UNIT_ARGS_crx_csr_tb_1_3 = +no_revision
+UNIT_ARGS_crx_csr_tb_1_1 = +no_revision
+
 unit-vectors: $(UNIT_RUNS:%=$(UNIT_BUILD)/%/vectors.done)
 
 # Any change to a generator or to the model makes every run's vectors again, in a few seconds
@@ -76,7 +80,7 @@ $(UNIT_RTL_1_1)/.done: $(call content,$(UNIT_PATCHES_1_1))
 # not started.
 define unit_run
 	printf '%s\n' $(abspath $(3) $(UNIT_MODELS) tests/units/$(call unit_top,$(1)).sv) $(UNIT_ARGS_$(1)) \
-		> $(@D)/files_$(2).f
+		$(UNIT_ARGS_$(1)_$(2)) > $(@D)/files_$(2).f
 	cd $(@D); start=$$(date +%s%N); missing=; \
 	for name in $$(grep -o '[A-Za-z0-9_]*\.\(hex\|txt\)' $(abspath tests/units/$(call unit_top,$(1)).sv) | sort -u); do \
 		test -s $$name || missing="$$missing $$name"; \
@@ -106,15 +110,24 @@ define unit_table
 	exit $$status
 endef
 
+UNIT_RESULTS_1_4 := $(UNIT_RUNS:%=$(UNIT_BUILD)/%/result_1_4.txt)
 UNIT_RESULTS_1_3 := $(UNIT_RUNS:%=$(UNIT_BUILD)/%/result_1_3.txt)
 UNIT_RESULTS_1_1 := $(UNIT_RUNS:%=$(UNIT_BUILD)/%/result_1_1.txt)
 
-$(UNIT_RESULTS_1_3) $(UNIT_RESULTS_1_1): override THREADS := $(UNIT_THREADS)
+$(UNIT_RESULTS_1_4) $(UNIT_RESULTS_1_3) $(UNIT_RESULTS_1_1): override THREADS := $(UNIT_THREADS)
 
-# Release 1.3
-$(UNIT_RESULTS_1_3): $(UNIT_BUILD)/%/result_1_3.txt: $(UNIT_BUILD)/%/vectors.done $(R13)/rtl/crx_stf_detect.sv \
-		$(call content,$(UNIT_SOURCES) $(filter-out build/%,$(R13_RTL_FILES)) $(UNIT_MODELS))
-	$(call unit_run,$*,1_3,$(R13_RTL_FILES))
+# Release 1.4
+$(UNIT_RESULTS_1_4): $(UNIT_BUILD)/%/result_1_4.txt: $(UNIT_BUILD)/%/vectors.done $(R14)/rtl/crx_stf_detect.sv \
+		$(call content,$(UNIT_SOURCES) $(filter-out build/%,$(R14_RTL_FILES)) $(UNIT_MODELS))
+	$(call unit_run,$*,1_4,$(R14_RTL_FILES))
+
+units-1.4: $(UNIT_RESULTS_1_4)
+	$(call unit_table,$(UNIT_RESULTS_1_4),1_4)
+
+# Release 1.3, from its release commit
+$(UNIT_RESULTS_1_3): $(UNIT_BUILD)/%/result_1_3.txt: $(UNIT_BUILD)/%/vectors.done $(RTL_1_3)/.done \
+		$(call content,$(UNIT_SOURCES) $(UNIT_MODELS))
+	$(call unit_run,$*,1_3,$(RTL_1_3_FILES))
 
 units-1.3: $(UNIT_RESULTS_1_3)
 	$(call unit_table,$(UNIT_RESULTS_1_3),1_3)
@@ -126,3 +139,48 @@ $(UNIT_RESULTS_1_1): $(UNIT_BUILD)/%/result_1_1.txt: $(UNIT_BUILD)/%/vectors.don
 
 units-1.1: $(UNIT_RESULTS_1_1)
 	$(call unit_table,$(UNIT_RESULTS_1_1),1_1)
+
+# Unit benches on bad copies of release 1.4's RTL: bench, patch of faults/bench_1_4, and the start of the bench's
+# message that must appear. The bench must pass on the unpatched RTL (units-1.4) and fail on each copy with that
+# message. A patch that does not apply, a time-out or a run that passes fails the target.
+UNIT_FAULTS := $(UNIT_BUILD)/faults_1_4
+UNIT_FAULT_CASES := crx_csr_tb:revision_unmapped crx_csr_tb:revision_writable crx_csr_tb:revision_cca_alias
+UNIT_FAULT_MESSAGE_revision_unmapped := read 0fc: response 2, want 0
+UNIT_FAULT_MESSAGE_revision_writable := read 0fc: got 5a5a5a5a, want 00000104
+UNIT_FAULT_MESSAGE_revision_cca_alias := register 034 after writes to REVISION
+UNIT_FAULT_BENCHES := $(sort $(foreach case,$(UNIT_FAULT_CASES),$(firstword $(subst :, ,$(case)))))
+
+unit-faults-1.4: override THREADS := $(UNIT_THREADS)
+unit-faults-1.4: $(UNIT_FAULT_BENCHES:%=$(UNIT_BUILD)/%/result_1_4.txt)
+	for file in $^; do grep -q ' PASS ' $$file || { echo "not passed on the 1.4 RTL: $$(cat $$file)"; exit 1; }; done
+	rm -rf $(UNIT_FAULTS)
+	mkdir -p $(UNIT_FAULTS)
+	printf 'bench\tfault\tseconds\tverdict\n' > $(UNIT_FAULTS)/verdicts.tsv
+	$(foreach case,$(UNIT_FAULT_CASES),$(call unit_fault_run,$(firstword $(subst :, ,$(case))),$(lastword $(subst :, ,$(case))))$(newline))
+	column -t -s $$'\t' $(UNIT_FAULTS)/verdicts.tsv
+	! cut -f4 $(UNIT_FAULTS)/verdicts.tsv | grep -q '^FAIL'
+
+define newline
+
+
+endef
+
+# $(call unit_fault_run,BENCH,FAULT) runs the bench in its vectors' folder on a patched copy
+define unit_fault_run
+	folder=$(abspath $(UNIT_FAULTS)/$(2)); mkdir -p $$folder/rtl; cp $(R14_RTL_FILES) $$folder/rtl/; \
+	printf '%s\n' $(addprefix $$folder/rtl/,$(notdir $(R14_RTL_FILES))) $(abspath $(UNIT_MODELS) \
+		tests/units/$(1).sv) $(UNIT_ARGS_$(1)) $(UNIT_ARGS_$(1)_1_4) > $$folder/files.f; \
+	start=$$(date +%s%N); \
+	if ! patch -s --fuzz=0 -d $$folder -p1 < faults/bench_1_4/$(2).patch; then \
+		verdict="FAIL: the patch does not apply"; \
+	else \
+		(cd $(UNIT_BUILD)/$(1) && timeout -k 10 $(UNIT_TIME_LIMIT) \
+			$(call simulate,$$folder/files.f,$(1),$$folder/sim.log)) && status=0 || status=$$?; \
+		if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then verdict="FAIL: timed out"; \
+		elif [ $$status -eq 0 ] && grep -qx 'UNIT PASS' $$folder/sim.log; then verdict="FAIL: the bench passed"; \
+		elif line=$$(grep -m1 -F '$(UNIT_FAULT_MESSAGE_$(2))' $$folder/sim.log); then verdict="PASS: $$line"; \
+		else verdict="FAIL: failed without the expected message (exit $$status), see $$folder/sim.log"; fi; \
+	fi; \
+	seconds=$$(awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN { printf "%.1f", (end - start) / 1e9 }'); \
+	printf '%s\t%s\t%s\t%s\n' $(1) $(2) $$seconds "$$verdict" | tee -a $(UNIT_FAULTS)/verdicts.tsv
+endef
