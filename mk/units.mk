@@ -144,7 +144,9 @@ units-1.1: $(UNIT_RESULTS_1_1)
 # message that must appear. The bench must pass on the unpatched RTL (units-1.4) and fail on each copy with that
 # message. A patch that does not apply, a time-out or a run that passes fails the target.
 UNIT_FAULTS := $(UNIT_BUILD)/faults_1_4
-UNIT_FAULT_CASES := crx_csr_tb:revision_unmapped crx_csr_tb:revision_writable crx_csr_tb:revision_cca_alias
+UNIT_FAULT_CASES := crx_demapper_tb:demapper_write_priority crx_csr_tb:revision_unmapped \
+	crx_csr_tb:revision_writable crx_csr_tb:revision_cca_alias
+UNIT_FAULT_MESSAGE_demapper_write_priority := write priority: read issued in a cycle with a tone write
 UNIT_FAULT_MESSAGE_revision_unmapped := read 0fc: response 2, want 0
 UNIT_FAULT_MESSAGE_revision_writable := read 0fc: got 5a5a5a5a, want 00000104
 UNIT_FAULT_MESSAGE_revision_cca_alias := register 034 after writes to REVISION
