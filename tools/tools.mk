@@ -83,3 +83,14 @@ synthesize_1_3 = SYNTH_OUT=$(1) SYNTH_FILES="$(2)" ACS_COUNT=$(3) SYNTH_THREADS=
 reference_rtl = $(SYNTH_TOOL) ref --top crx_top --threads $(THREADS) -G ACS_COUNT=$(3) \
 	--lib $(SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
 	--findings $(1).findings --json $(1).json -o $(1) $(2) > $(4) 2>&1
+
+# Release 1.4's synthesis: 1.3's, with the REVISION bits as black boxes
+# $(call synthesize_1_4,OUT,FILES,ACS_COUNT,LOG)
+synthesize_1_4 = SYNTH_OUT=$(1) SYNTH_FILES="$(2)" ACS_COUNT=$(3) SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_TOOL) tools/synth_1_4.tcl > $(4) 2>&1
+
+# The same, with output ports taken off, for a check that leaves those outputs out
+# $(call reference_rtl_cut,OUT,FILES,ACS_COUNT,LOG,PORTS)
+reference_rtl_cut = $(SYNTH_TOOL) ref --top crx_top --threads $(THREADS) -G ACS_COUNT=$(3) \
+	--lib $(SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) $(foreach port,$(5),--remove-port $(port)) \
+	--findings $(1).findings --json $(1).json -o $(1) $(2) > $(4) 2>&1
