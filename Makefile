@@ -38,8 +38,8 @@ SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 .PHONY: all
 .DEFAULT_GOAL := all
 
-# Release 1.3's layout and hand-off views; make signoff adds the sign-off run and the project's checks
-all: layout-1.3 handoff-1.3
+# Release 1.4's layout and hand-off views; make signoff adds the sign-off run and the project's checks
+all: layout-1.4 handoff-1.4
 
 # SRAM views
 $(VIEWS)/.done: $(call content,flow/macro_views.py)
@@ -61,8 +61,8 @@ CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 # Scan shift through every chain of a stitched netlist. Each case gives the delays of clk_core, clk_ctl and
 # rx_clk at their pins in ns: in step, the SoC's skew, and a sweep for the largest skew that still shifts.
-SCAN_NETLIST ?= $(F13)/stitch/$(TOP).v
-SCAN_CHAINS ?= $(F13)/stitch/chains.json
+SCAN_NETLIST ?= $(FP)/stitch/$(TOP).v
+SCAN_CHAINS ?= $(FP)/stitch/chains.json
 SCAN_SKEWS := 1 3 5 10 15 19 19.8 20.2
 SCAN_CASES := aligned=0,0,0 soc_skew=0,1,3 \
 	$(foreach skew,$(SCAN_SKEWS),late_$(skew)=0,$(skew),$(skew) early_$(skew)=$(skew),0,0)
@@ -80,8 +80,8 @@ scan-shift: $(call content,scripts/scan_shift.py tb/scan_shift_tb.sv)
 	python3 scripts/scan_shift.py judge --out $(CHECKS)/scan $(foreach case,$(SCAN_REQUIRED),--require $(case))
 
 # Four-state reset check on the RTL and on a netlist
-XCHECK_NETLIST ?= $(F13)/synth/$(TOP).v
-XCHECK_RTL ?= $(R13_RTL_FILES)
+XCHECK_NETLIST ?= $(FP)/synth/$(TOP).v
+XCHECK_RTL ?= $(R14_RTL_FILES)
 
 xcheck: $(call content,tb/xcheck_tb.sv)
 	test -f $(XCHECK_NETLIST) || { echo "no netlist $(XCHECK_NETLIST)"; exit 1; }
@@ -98,9 +98,9 @@ xcheck: $(call content,tb/xcheck_tb.sv)
 # Clock insertion and skew, and the rx capture window, on a database with its clock trees, one session a corner.
 # CHECK_SPEF names parasitics in place of estimates from placement, with CORNER standing for the corner's name.
 # Run on the final database, the tables go to runs/.
-CHECK_DB ?= $(R13_DB)
+CHECK_DB ?= $(R14_DB)
 CHECK_SPEF ?=
-CHECK_RUNS = $(if $(filter $(R13_DB),$(CHECK_DB)),$(R13_RUNS),$(CHECKS))
+CHECK_RUNS = $(if $(filter $(R14_DB),$(CHECK_DB)),$(R14_RUNS),$(CHECKS))
 # The table of the allowed skew on the final database goes to runs/, any other to the checks' folder.
 SHIFT_SKEW_TABLE = $(if $(filter 10,$(SHIFT_SKEW)),$(CHECK_RUNS),$(CHECKS))/shift_skew.txt
 
@@ -143,10 +143,10 @@ shift-skew: $(call content,scripts/shift_skew.tcl scripts/shift_skew.py $(SDC))
 # MODEL_VIEW_<corner> gives another model for a corner, and the table then goes to the checks' folder. The fast
 # model given as the slow one must fail: make model-check MODEL_VIEW_ss_100C_1v60=$(HANDOFF)/$(TOP)_ff_n40C_1v95.lib
 MODEL_CHECK := $(CHECKS)/model_check
-# MODEL_FINAL and MODEL_HANDOFF name another layout and its views (release 1.1's, say).
-MODEL_FINAL ?= $(F13)/recover
-MODEL_HANDOFF ?= $(R13_HANDOFF)
-MODEL_RUNS = $(if $(filter $(F13)/recover,$(MODEL_FINAL)),$(R13_RUNS),$(MODEL_CHECK))
+# MODEL_FINAL and MODEL_HANDOFF name another layout and its views (release 1.3's, say).
+MODEL_FINAL ?= $(E14)/final
+MODEL_HANDOFF ?= $(R14_HANDOFF)
+MODEL_RUNS = $(if $(filter $(E14)/final,$(MODEL_FINAL)),$(R14_RUNS),$(MODEL_CHECK))
 MODEL_VIEWS := $(foreach corner,$(CHECK_CORNERS),$(corner)=$(or $(MODEL_VIEW_$(corner)),$(MODEL_HANDOFF)/$(TOP)_$(corner).lib))
 MODEL_CHECK_RUNS = $(if $(strip $(foreach corner,$(CHECK_CORNERS),$(MODEL_VIEW_$(corner)))),$(MODEL_CHECK),$(MODEL_RUNS))
 
@@ -174,19 +174,19 @@ model-check: $(MODEL_HANDOFF)/$(TOP).lef $(call content,scripts/model_check.tcl 
 # Timing excerpts for the block's records: the sign-off run's worst paths, the SRAMs' read and write slack in
 # both modes at every corner, and the paths from the decoder to the frame output. Run on the final build, the
 # tables go to runs/.
-SIGNOFF_DIR ?= build/signoff/$(TOP)_1_3
+SIGNOFF_DIR ?= build/signoff/$(TOP)_1_4
 TIMING_PATHS := $(CHECKS)/timing_paths
-TIMING_RUNS = $(if $(filter $(R13_DB),$(CHECK_DB)),$(R13_RUNS),$(TIMING_PATHS))
-TIMING_SPEF = $(or $(CHECK_SPEF),$(if $(filter $(R13_DB),$(CHECK_DB)),$(dir $(CHECK_DB))$(TOP).CORNER.spef))
+TIMING_RUNS = $(if $(filter $(R14_DB),$(CHECK_DB)),$(R14_RUNS),$(TIMING_PATHS))
+TIMING_SPEF = $(or $(CHECK_SPEF),$(if $(filter $(R14_DB),$(CHECK_DB)),$(dir $(CHECK_DB))$(TOP).CORNER.spef))
 SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SRAM_MODES := func shift
 
 .PHONY: worst-paths sram-paths decoder-paths
 
 worst-paths: $(call content,scripts/worst_paths.py)
-	mkdir -p $(TIMING_PATHS) $(R13_RUNS)
+	mkdir -p $(TIMING_PATHS) $(R14_RUNS)
 	python3 scripts/worst_paths.py $(SIGNOFF_DIR) \
-		--table $(if $(filter build/signoff/$(TOP)_1_3,$(SIGNOFF_DIR)),$(R13_RUNS),$(TIMING_PATHS))/worst_paths.txt
+		--table $(if $(filter build/signoff/$(TOP)_1_4,$(SIGNOFF_DIR)),$(R14_RUNS),$(TIMING_PATHS))/worst_paths.txt
 
 sram-paths: $(call content,scripts/sram_paths.tcl scripts/sram_paths.py $(SDC))
 	mkdir -p $(TIMING_PATHS) $(TIMING_RUNS)
@@ -218,29 +218,30 @@ cases:
 model-test:
 	python3 model/test_model.py
 
-# The bench through the sign-off command on release 1.3's RTL: design rules, every run, coverage and mutants
-bench: sources-1.3
-	signoff run signoff/$(TOP)_1_3.toml --only lock,design,bench -j 8 --out build/signoff/bench
+# The bench through the sign-off command on release 1.4's RTL: design rules, every run, coverage and mutants
+bench: sources-1.4
+	signoff run signoff/$(TOP)_1_4.toml --only lock,design,bench -j 8 --out build/signoff/bench
 
-bench-quality: sources-1.3
-	signoff run signoff/$(TOP)_1_3.toml --only coverage,mutants -j 8 --out build/signoff/quality
+bench-quality: sources-1.4
+	signoff run signoff/$(TOP)_1_4.toml --only coverage,mutants -j 8 --out build/signoff/quality
 
 # Continuous integration: the test command of the README. The bench's checks, then the unit benches, the SRAM
-# assertions' faults and the RTL check against 1.1, beside 1.3's flow through stitching with its checks, at 7 and
+# assertions' faults and the RTL check against 1.3, beside the flow through stitching with its checks, at 7 and
 # 8 threads.
 ci: model-test
-	$(MAKE) -j 2 ci-bench ci-flow-1.3
+	$(MAKE) -j 2 ci-bench ci-flow
 
-ci-bench: sources-1.3
-	signoff run signoff/$(TOP)_1_3.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci
-	$(MAKE) units-1.3 assertion-faults-1.3 rtl-equivalence-1.3 THREADS=4
+ci-bench: sources-1.4
+	signoff run signoff/$(TOP)_1_4.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci
+	$(MAKE) units-1.4 assertion-faults-1.4 rtl-equivalence-1.4 THREADS=4
 
-# Sign-off of the current release, 1.3. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Sign-off of the current release, 1.4. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-1.3
+signoff: signoff-1.4
 
 .PHONY: cases model-test bench bench-quality ci ci-bench signoff
 
-# Rules of release 1.3 and of the earlier releases' rebuilds, one file each
-include mk/release_1_3.mk $(filter-out mk/release_1_3.mk,$(sort $(wildcard mk/*.mk)))
+# Rules of release 1.4, of the flow through placement that CI runs, and of the earlier releases' rebuilds, one file
+# each
+include mk/release_1_3.mk mk/release_1_4.mk $(filter-out mk/release_1_3.mk mk/release_1_4.mk,$(sort $(wildcard mk/*.mk)))

@@ -1,6 +1,6 @@
 # Rebuilds of the earlier releases, each from a clone of its own commit
 
-RELEASES := 1.0 1.1 1.2
+RELEASES := 1.0 1.1 1.2 1.3
 RELEASE_BUILD := build/releases
 
 # The recorded digests were made at 8 threads, and a layout repeats exactly only at the thread count it was made at.
@@ -31,6 +31,13 @@ RELEASE_1_2_DIGEST := 24bc13ff017280f59ee88ddc83496ab79116f92ce067940921af1b5bd2
 RELEASE_1_2_LAYOUT := layout-1.2
 RELEASE_1_2_CHECKS = build/1_2/build/flow/recover/$(TOP).gds=$(RELEASE_1_2_DIGEST)
 RELEASE_1_2_VARS = GDS_DIGEST_1_0=$(RELEASE_1_0_DIGEST) GDS_DIGEST_1_1=$(RELEASE_1_1_DIGEST)
+
+# Release 1.3
+RELEASE_1_3_COMMIT := 91382b8
+RELEASE_1_3_DIGEST := e37f2713ee04b26f7cf6459f70881e48fd5f79d10de0c2866b3914920fd04118
+RELEASE_1_3_LAYOUT := layout-1.3
+RELEASE_1_3_CHECKS = build/1_3/build/flow/recover/$(TOP).gds=$(RELEASE_1_3_DIGEST)
+RELEASE_1_3_VARS =
 
 # $(call release_field,FIELD) of the release in $*
 release_field = $(RELEASE_$(subst .,_,$*)_$(1))
