@@ -124,3 +124,34 @@ assertion-faults-1.4: faults-listed sources-1.4
 revision-faults-1.4: override THREADS := $(FAULT_THREADS)
 revision-faults-1.4: sources-1.4
 	$(call fault_runs,$(FAULTS_14)/revision,$(R14_RTL_FILES),$(FAULT_BENCH_1_4),clean:none:registers $(REVISION_FAULT_CASES),faults/bench_1_4,^BENCH FAIL.*LABEL)
+
+# Mutants of 1.4 beside 1.3's, whose per-mutant verdicts are the 1.3 column of 1.3's committed comparison with 1.1.
+# A survivor that 1.3 did not have fails it, and so do a copy of that table in which one of 1.3's survivors is
+# marked caught and a copy with a line that can't be read.
+MUTANTS_1_4 ?= build/signoff/quality_1_4/mutants/mutants.csv
+MUTANTS_1_3_TABLE := runs/release_1_3/mutants_1_1.txt
+MUTANTS_BAD_1_4 := $(FAULTS_14)/mutants_bad
+
+.PHONY: mutants-1.4 mutants-1.4-bad
+
+mutants-1.4: $(call content,scripts/mutant_compare.py)
+	mkdir -p runs/release_1_4
+	python3 scripts/mutant_compare.py --old-table $(MUTANTS_1_3_TABLE) --new $(MUTANTS_1_4) --old-name 1.3 \
+		--new-name 1.4 --table runs/release_1_4/mutants_1_3.txt
+
+mutants-1.4-bad: $(call content,scripts/mutant_compare.py)
+	rm -rf $(MUTANTS_BAD_1_4)
+	mkdir -p $(MUTANTS_BAD_1_4)
+	awk '/ survived +survived  crx_sync2/ { sub(/survived   survived/, "survived     caught") } { print }' \
+		$(MUTANTS_1_3_TABLE) > $(MUTANTS_BAD_1_4)/caught.txt
+	! cmp -s $(MUTANTS_1_3_TABLE) $(MUTANTS_BAD_1_4)/caught.txt
+	if python3 scripts/mutant_compare.py --old-table $(MUTANTS_BAD_1_4)/caught.txt --new $(MUTANTS_1_4) --old-name 1.3 \
+		--new-name 1.4 --table $(MUTANTS_BAD_1_4)/caught_table.txt > $(MUTANTS_BAD_1_4)/caught.log; then \
+		echo "the comparison passed with a survivor that 1.3 caught"; exit 1; fi
+	grep 'new survivor: crx_sync2.sv' $(MUTANTS_BAD_1_4)/caught_table.txt
+	awk '/^control / && !done { sub(/ \/ /, " of "); done = 1 } { print }' $(MUTANTS_1_3_TABLE) \
+		> $(MUTANTS_BAD_1_4)/garbled.txt
+	if python3 scripts/mutant_compare.py --old-table $(MUTANTS_BAD_1_4)/garbled.txt --new $(MUTANTS_1_4) --old-name 1.3 \
+		--new-name 1.4 --table $(MUTANTS_BAD_1_4)/garbled_table.txt 2> $(MUTANTS_BAD_1_4)/garbled.log; then \
+		echo "the comparison read a garbled table"; exit 1; fi
+	cat $(MUTANTS_BAD_1_4)/garbled.log
