@@ -5,6 +5,11 @@ import argparse
 import re
 from pathlib import Path
 
+INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);[ \t]*\n", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+OUTPUTS = ("X", "Y", "Q", "Q_N", "LO", "HI", "GCLK", "COUT", "SUM")
+SPARE_PREFIX = "spare_"
+
 
 def drop_output(text, port):
     """The port leaves the module's list and its declaration becomes a wire."""
@@ -21,6 +26,40 @@ def drop_output(text, port):
     return text
 
 
+def drop_spares(text):
+    """Spare cells (top-level instances named spare_*) that the design does not read leave the netlist. A spare
+    whose output reaches a port or a cell that stays, as after a metal-only change, stays too."""
+    header = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
+    ports = {name.strip().lstrip("\\") for name in header.group(1).split(",")}
+    statements = {}
+    readers = {}
+    for match in INSTANCE.finditer(text, header.end()):
+        if match.group(1) in ("input", "output", "inout", "wire", "reg", "assign"):
+            continue
+        name = match.group(2).strip().lstrip("\\")
+        pins = [(pin, net.strip().lstrip("\\")) for pin, net in PIN.findall(match.group(3))]
+        statements[name] = (match, pins)
+        for pin, net in pins:
+            if net and pin not in OUTPUTS:
+                readers.setdefault(net, set()).add(name)
+
+    spares = {name for name in statements if name.startswith(SPARE_PREFIX)}
+    while True:
+        used = {name for name in spares for pin, net in statements[name][1]
+                if net and pin in OUTPUTS and (net.split("[")[0] in ports or readers.get(net, set()) - spares)}
+        if not used:
+            break
+        spares -= used
+
+    kept = []
+    position = 0
+    for match in sorted((statements[name][0] for name in spares), key=lambda match: match.start()):
+        kept.append(text[position:match.start()])
+        position = match.end()
+    kept.append(text[position:])
+    return "".join(kept), len(spares), sum(name.startswith(SPARE_PREFIX) for name in statements) - len(spares)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -35,7 +74,10 @@ def main():
 
     inputs = Path(args.folder) / args.inputs
     inputs.mkdir(parents=True, exist_ok=True)
-    (inputs / "net.v").write_text(drop_output(Path(args.netlist).read_text(), "scan_out"))
+    netlist, dropped, used = drop_spares(Path(args.netlist).read_text())
+    (inputs / "net.v").write_text(drop_output(netlist, "scan_out"))
+    if dropped or used:
+        print(f"spare cells: {dropped} left out of the check, {used} in use and compared")
 
     quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
     job = [
