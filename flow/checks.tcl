@@ -7,7 +7,12 @@ set mode $::env(CHECK_MODE)
 set out build/flow/check
 file mkdir $out
 
-read_db build/flow/$stage/$top.odb
+# CHECK_DEF names a layout to read in place of the stage's database
+if {[info exists ::env(CHECK_DEF)]} {
+    read_def $::env(CHECK_DEF)
+} else {
+    read_db build/flow/$stage/$top.odb
+}
 set block [ord::get_db_block]
 set faults {}
 
@@ -66,14 +71,16 @@ foreach line [split [read $file] \n] {
 close $file
 
 # Unclocked registers
-# Port 1 of an SRAM that only uses port 0 has its clock tied low, as the plan says; those pins are
-# listed in the report and are no fault here. Any other unclocked register is.
+# Port 1 of an SRAM that only uses port 0 has its clock tied low, as the plan says, and so has every spare flop
+# (a top-level instance named spare_*); those pins are listed in the report and are no fault here. Any other
+# unclocked register is.
 check_setup -verbose -no_clock > $out/$mode.clocks.rpt
 set file [open $out/$mode.clocks.rpt]
 foreach line [split [read $file] \n] {
     if {[regexp {^\s+(\S+)/(\S+)$} $line -> owner pin]} {
         set inst [$block findInst $owner]
         if {$pin eq "clk1" && $inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+        if {[string match spare_* $owner]} continue
         lappend faults "unclocked: $owner/$pin"
     }
 }

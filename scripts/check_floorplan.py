@@ -12,6 +12,7 @@ ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270
 TOLERANCE = 0.01
 CELL_PREFIX = "sky130_fd_sc_hd__"
 SCAN_PREFIX = CELL_PREFIX + "sdf"
+SPARE_PREFIX = "spare_"
 LOCKUP = CELL_PREFIX + "dlxtn_1"
 ENABLE_FANOUT = 32
 CHAINS = 8
@@ -305,7 +306,10 @@ def check_chains(checks, design, chains_plan, flops_file):
                  or (pin == "A" and owner.startswith("scan_out_buffer"))]
         return found
 
+    # Spare flops (top-level instances named spare_*) have every input tied low and belong to no chain
     scan_flops = {name for name, master in masters.items() if master.startswith(SCAN_PREFIX)}
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    scan_flops -= spares
     chained = set()
     for index in range(CHAINS):
         group = f"chains (chain {index})"
@@ -322,6 +326,8 @@ def check_chains(checks, design, chains_plan, flops_file):
                 end = outputs.get((owner, "X"))
                 checks.expect(group, end == port_net.get(f"scan_out[{index}]"), f"{owner} does not drive scan_out[{index}]")
                 break
+            if owner in spares:
+                checks.expect(group, False, f"spare flop {owner} stands in the chain")
             elements.append(owner)
             net = outputs.get((owner, "Q"))
             if not checks.expect(group, net is not None, f"{owner} has no Q net") or len(elements) > len(masters):
@@ -370,6 +376,7 @@ def check_chains(checks, design, chains_plan, flops_file):
     worst = max(fanouts.items(), key=lambda item: item[1]) if fanouts else (None, 0)
     checks.expect("chains", len(fanouts) > 1, "scan_en has no buffer tree")
     checks.expect("chains", worst[1] <= ENABLE_FANOUT, f"scan_en tree net {worst[0]} drives {worst[1]} pins")
+    return len(spares)
 
 
 def check_layers(checks, design, settings):
@@ -417,11 +424,13 @@ def main():
     boxes = check_macros(checks, design, plan, sizes)
     check_cells_clear(checks, design, sizes, boxes, float(settings.get("macro_halo", 0)))
     check_pins(checks, design, plan)
-    check_chains(checks, design, json.loads(Path(args.chains).read_text()), args.flops)
+    spares = check_chains(checks, design, json.loads(Path(args.chains).read_text()), args.flops)
     check_layers(checks, design, settings)
 
     for failure in checks.failures:
         print("FAIL:", failure)
+    if spares:
+        print(f"{spares} spare flops set aside")
     print(f"utilization {utilization:.1%}; {checks.count - len(checks.failures)} passed, {len(checks.failures)} failed")
     return 1 if checks.failures else 0
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Clock gates of a netlist: every gate's test enable on scan_en, no gate clocked through another gate, and the
-gates of the SRAM clock pins."""
+"""Clock gates of a netlist: every gate's test enable on scan_en, no gate clocked through another gate, the gates
+of the SRAM clock pins, and no register with its clock tied off but the spare flops."""
 
 import argparse
 import re
@@ -15,6 +15,9 @@ OUTPUTS = ("X", "Y", "Q", "Q_N", "GCLK")
 MACRO = re.compile(r"sky130_sram_\w+$")
 TIE_THROUGH = re.compile(r"sky130_fd_sc_hd__(clk)?(buf|inv)_\d+$")
 MACRO_CLOCKS = ("clk0", "clk1")
+REGISTER = re.compile(r"sky130_fd_sc_hd__(s?e?df|dl[xr])\w*_\d+$")
+REGISTER_CLOCKS = ("CLK", "CLK_N", "GATE", "GATE_N")
+SPARE_PREFIX = "spare_"
 
 
 def read(path):
@@ -48,6 +51,12 @@ def source(net, instances, drivers, through):
     return net, None
 
 
+def tied(net, instances, drivers, ties):
+    """A pin left open, on a constant, or held by a tie cell through buffers and inverters."""
+    root, _ = source(net, instances, drivers, TIE_THROUGH)
+    return net == "" or net.startswith("1'") or net in ties or root in ties
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -56,6 +65,7 @@ def main():
     args = parser.parse_args()
 
     instances, drivers = read(args.netlist)
+    ties = {net for cell, pins in instances.values() for pin, net in pins.items() if pin in ("LO", "HI") and net}
     gates = {name: pins for name, (cell, pins) in instances.items() if GATE.match(cell)}
     faults = []
     for name, pins in sorted(gates.items()):
@@ -66,16 +76,25 @@ def main():
         if driver is not None and GATE.match(instances[driver][0]):
             faults.append(f"{name}: clocked through the gate {driver}")
 
+    # Registers with a tied clock. Spare flops (top-level instances named spare_*) have every input tied low on
+    # purpose, so they are only counted.
+    spares = 0
+    for name, (cell, pins) in sorted(instances.items()):
+        if not REGISTER.match(cell):
+            continue
+        clocks = [pin for pin in REGISTER_CLOCKS if pin in pins and tied(pins[pin], instances, drivers, ties)]
+        if clocks and name.lstrip("\\").startswith(SPARE_PREFIX):
+            spares += 1
+        elif clocks:
+            faults.append(f"{name}/{clocks[0]}: register clock tied off on {pins[clocks[0]] or 'no net'}")
+
     # SRAM gates: each running macro clock pin on a gate that drives that pin alone
     sram_gates = []
     if args.sram_gates is not None:
         loads = {}
-        ties = set()
         for name, (cell, pins) in instances.items():
             for pin, net in pins.items():
-                if pin in ("LO", "HI") and net:
-                    ties.add(net)
-                elif pin not in OUTPUTS and net:
+                if pin not in OUTPUTS and pin not in ("LO", "HI") and net:
                     loads.setdefault(net, []).append((name, pin))
         for name, (cell, pins) in sorted(instances.items()):
             if not MACRO.match(cell):
@@ -83,8 +102,7 @@ def main():
             for pin in MACRO_CLOCKS:
                 net = pins.get(pin, "")
                 # A port held low may reach the pin through buffers and inverters that repair put in.
-                root, _ = source(net, instances, drivers, TIE_THROUGH)
-                if net == "" or net.startswith("1'") or net in ties or root in ties:
+                if tied(net, instances, drivers, ties):
                     continue
                 driver = drivers.get(net)
                 if driver is None:
@@ -105,6 +123,8 @@ def main():
 
     for fault in faults:
         print(fault)
+    if spares:
+        print(f"spare flops with their clock tied off: {spares}")
     print(f"clock gates: {len(gates)}, test enable on {args.enable}: {len(gates) - sum('SCE' in f for f in faults)}, "
           f"behind another gate: {sum('through the gate' in f for f in faults)}"
           + (f", SRAM gates: {len(sram_gates)}" if args.sram_gates is not None else ""))

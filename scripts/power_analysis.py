@@ -22,6 +22,9 @@ UNITS = ["u_pfb", "u_chan_fft", "u_bin_power", "u_ddc", "u_stf0", "u_stf1", "u_s
          "u_rx_reset_sync"]
 TRUNK = re.compile(r"^clock_(root|trunk_|centre_|quarter_|gates_\d|tap_\d+$|pad|sram_)")
 SCAN = re.compile(r"^(scan_enable_|scan_en_|scan_out)")
+# Spare cells for metal-only changes: top-level instances named spare_*, a row of their own
+SPARE_PREFIX = "spare_"
+SPARES = "spare cells"
 
 # Free-running stages: registers loaded on every clock edge, and the strobe that marks their stage's valid data.
 # A strobe is a register, or for a register of SRAM read data the macro's port, whose select precedes it by a cycle.
@@ -642,6 +645,8 @@ def build_nets(instances, liberty):
 # Classes and units
 
 def base_unit(name):
+    if name.startswith(SPARE_PREFIX):
+        return SPARES
     head = name.split(".", 1)[0]
     if head in UNITS and "." in name:
         return head
@@ -696,9 +701,10 @@ def assign_units(instances, drivers, sinks, clocks, power):
         if unit:
             units[name] = unit
 
+    # Spare flops are no endpoint, so that no other cell is given to the spares by its cone.
     endpoints = sorted((name for name, (cell, _) in instances.items()
-                        if MACRO_CELL.match(cell) or REGISTER_CELL.match(cell)
-                        or (GATE_CELL.match(cell) and base_unit(name))),
+                        if (MACRO_CELL.match(cell) or REGISTER_CELL.match(cell)
+                            or (GATE_CELL.match(cell) and base_unit(name))) and units.get(name) != SPARES),
                        key=lambda name: (order.index(units[name]) if name in units else len(order), name))
     for name in endpoints:
         if name not in units:
@@ -1028,7 +1034,7 @@ def table(args):
         ("Cells that the sign-off run's groups place in another class", ["run -> ours", "cells", "mW"],
          moves or [["none", 0, "0.000"]], [])])
 
-    unit_order = UNITS + ["clock trunk", "scan", "ports", "fill and taps"]
+    unit_order = UNITS + ["clock trunk", "scan", SPARES, "ports", "fill and taps"]
     extra = [unit for unit in by_unit if unit not in unit_order]
     if extra:
         fail(f"units outside the table: {', '.join(extra)}")
@@ -1041,15 +1047,17 @@ def table(args):
                     + [mw(leakage_by_unit[unit]), mw(sum(values.values()))])
     rows.append(["total", sum(cells_by_unit.values())] + [mw(sum(by_unit[u][key] for u in by_unit)) for key in classes]
                 + [mw(sum(leakage_by_unit.values())), mw(sum(sum(v.values()) for v in by_unit.values()))])
+    notes = ["",
+             "Registers, SRAMs and the unit gates carry their unit in their name. A clock buffer goes to the unit",
+             "holding most of the registers it clocks, through the rest of the tree, and the trunk and H-tree",
+             "buffers of clk_core stay in 'clock trunk'. Any other cell goes to the unit holding most of the",
+             "registers that its output reaches first, or if it reaches none (port buffers), most of those that",
+             "reach it. Ties go to the unit earlier in this table. Antenna diodes follow their net's driver.",
+             "Leakage is also inside the class columns."]
+    if SPARES in by_unit:
+        notes.append("Spare cells (top-level instances named spare_*) are counted apart, in a row of their own.")
     writer.write("units.txt", f"Power of {args.label} by unit and class, mW", [
-        ("", ["unit", "cells", "clock", "sequential", "combinational", "macro", "leakage", "total"], rows,
-         ["",
-          "Registers, SRAMs and the unit gates carry their unit in their name. A clock buffer goes to the unit",
-          "holding most of the registers it clocks, through the rest of the tree, and the trunk and H-tree",
-          "buffers of clk_core stay in 'clock trunk'. Any other cell goes to the unit holding most of the",
-          "registers that its output reaches first, or if it reaches none (port buffers), most of those that",
-          "reach it. Ties go to the unit earlier in this table. Antenna diodes follow their net's driver.",
-          "Leakage is also inside the class columns."])])
+        ("", ["unit", "cells", "clock", "sequential", "combinational", "macro", "leakage", "total"], rows, notes)])
 
     if args.split_only:
         print(f"power {report['power_mw']:.3f} mW; tables in {args.out}")
@@ -1061,7 +1069,7 @@ def table(args):
     # registers of the routed netlist, by source name
     routed = {}
     for name, (cell, pins) in instances.items():
-        if REGISTER_CELL.match(cell) and not name.startswith("scan_lockup"):
+        if REGISTER_CELL.match(cell) and not name.startswith(("scan_lockup", SPARE_PREFIX)):
             routed[name.split("$")[0]] = name
     registers = read_registers(args.registers)
     unmatched = [source for source in registers if source not in routed]
@@ -1657,7 +1665,7 @@ def gating(args):
     # registers of the routed netlist by source name
     routed = {}
     for name, (cell, pins) in instances.items():
-        if REGISTER_CELL.match(cell) and not name.startswith("scan_lockup"):
+        if REGISTER_CELL.match(cell) and not name.startswith(("scan_lockup", SPARE_PREFIX)):
             routed[name.split("$")[0]] = name
     unmatched = [source for source in registers if source not in routed]
     if unmatched:
@@ -2127,6 +2135,10 @@ def compare(args):
     units = []
     for split in splits:
         units += [unit for unit in split["units.txt"][1] if unit not in units]
+    # a row that only a later split has (its spare cells, say) goes above the total
+    if "total" in units:
+        units.remove("total")
+        units.append("total")
     rows = []
     for unit in units:
         values = []
