@@ -1,5 +1,5 @@
 {
-  "description": "REVISION reads 0x00000105: bit 0's tie output moves from LO to HI. Control mutant 93 of 1.4's draw inverts u_stf0's relaunch: the loads of net3207 (!relaunch) take an inverter's output; count and span, whose hold terms synthesis built from relaunch's conditions, take new hold terms (rst, or the taken else branch in LOCK and DOWN); received holds except in reset; the only reader of cordic_normalized, in the dead WAIT branch, is tied low",
+  "description": "REVISION reads 0x00000105: bit 0's tie output moves from LO to HI. Control mutant 93 of 1.4's draw inverts u_stf0's relaunch: the loads of net3207 (!relaunch) take an inverter's output. Synthesis built the hold terms of count and span from relaunch's conditions, so each term's own gate (_075328_, _075295_) takes a new term on all its inputs: hold unless in reset or in the taken branch in LOCK (count) or DOWN (span). received holds except in reset (_065843_ becomes an inverter of net4930, !rst). The only reader of cordic_normalized, in the WAIT branch that the mutant leaves dead, is tied low, as the resynthesis drops that register",
   "nets": [
     "eco_u_stf0_relaunch_n",
     "eco_u_stf0_count_hold",
@@ -49,116 +49,32 @@
       "net": "eco_u_stf0_relaunch_n"
     },
     {
-      "pin": "_075329_/A",
+      "pin": "_075328_/A",
       "net": "eco_u_stf0_count_hold"
     },
     {
-      "pin": "_075487_/A1",
+      "pin": "_075328_/B",
       "net": "eco_u_stf0_count_hold"
     },
     {
-      "pin": "_075488_/A1",
+      "pin": "_075328_/C",
       "net": "eco_u_stf0_count_hold"
     },
     {
-      "pin": "_075489_/A1",
-      "net": "eco_u_stf0_count_hold"
-    },
-    {
-      "pin": "_075490_/A",
-      "net": "eco_u_stf0_count_hold"
-    },
-    {
-      "pin": "_075491_/A1",
-      "net": "eco_u_stf0_count_hold"
-    },
-    {
-      "pin": "_075492_/A",
-      "net": "eco_u_stf0_count_hold"
-    },
-    {
-      "pin": "_075494_/A",
-      "net": "eco_u_stf0_count_hold"
-    },
-    {
-      "pin": "_075496_/B1",
-      "net": "eco_u_stf0_count_hold"
-    },
-    {
-      "pin": "_075497_/B1",
-      "net": "eco_u_stf0_count_hold"
-    },
-    {
-      "pin": "_081236_/A1",
-      "net": "eco_u_stf0_count_hold"
-    },
-    {
-      "pin": "_081237_/A1",
-      "net": "eco_u_stf0_count_hold"
-    },
-    {
-      "pin": "_075296_/A",
+      "pin": "_075295_/A",
       "net": "eco_u_stf0_span_hold"
     },
     {
-      "pin": "_075297_/B",
+      "pin": "_075295_/B",
       "net": "eco_u_stf0_span_hold"
     },
     {
-      "pin": "_075298_/A",
+      "pin": "_075295_/C",
       "net": "eco_u_stf0_span_hold"
     },
     {
-      "pin": "_075395_/A3",
-      "net": "eco_u_stf0_span_hold"
-    },
-    {
-      "pin": "_075396_/A1",
-      "net": "eco_u_stf0_span_hold"
-    },
-    {
-      "pin": "_075397_/A3",
-      "net": "eco_u_stf0_span_hold"
-    },
-    {
-      "pin": "_075398_/A3",
-      "net": "eco_u_stf0_span_hold"
-    },
-    {
-      "pin": "_075399_/B1",
-      "net": "eco_u_stf0_span_hold"
-    },
-    {
-      "pin": "_075400_/A3",
-      "net": "eco_u_stf0_span_hold"
-    },
-    {
-      "pin": "_075396_/B1",
-      "net": "_022846_"
-    },
-    {
-      "pin": "_075397_/B2",
-      "net": "_022846_"
-    },
-    {
-      "pin": "_075398_/B2",
-      "net": "_022846_"
-    },
-    {
-      "pin": "_075399_/A1",
-      "net": "_022846_"
-    },
-    {
-      "pin": "_065844_/A",
-      "net": "net6148"
-    },
-    {
-      "pin": "_065846_/A1",
-      "net": "net6148"
-    },
-    {
-      "pin": "_065847_/B2",
-      "net": "net6148"
+      "pin": "_065843_/A",
+      "net": "net4930"
     },
     {
       "pin": "_073512_/A2",
