@@ -184,3 +184,4 @@ puts $file [join $removed_fill \n]
 close $file
 puts "eco place: $placed_count cells placed, [llength $removed_fill] fill cells gave way"
 write_db $out/$top.odb
+write_def $out/$top.def

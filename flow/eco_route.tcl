@@ -5,9 +5,16 @@ source flow/corners.tcl
 set out build/eco/route
 file mkdir $out
 
-read_db build/eco/place/$top.odb
+read_db [expr {[info exists ::env(ECO_ROUTE_DB)] ? $::env(ECO_ROUTE_DB) : "build/eco/place/$top.odb"}]
 set block [ord::get_db_block]
 source build/eco/netlist/lists.tcl
+
+# Nets of cells added after the netlist edit, such as release 1.4's spare groups, route with the touched ones
+if {[info exists ::env(ECO_ROUTE_EXTRA)]} {
+    set file [open $::env(ECO_ROUTE_EXTRA)]
+    lappend eco_touched {*}[split [string trim [read $file]] \n]
+    close $file
+}
 
 set destroyed 0
 foreach name $eco_touched {

@@ -45,7 +45,7 @@ $(R14)/.root: $(START_1_3)/$(TOP).gds
 	ln -sfn build/eco $(R14)/eco
 	touch $@
 
-.PHONY: synth-1.4 netlist-1.4 place-1.4 route-1.4 final-1.4
+.PHONY: synth-1.4 netlist-1.4 place-1.4 spares-1.4 route-1.4 final-1.4
 
 # Synthesis of the 1.4 RTL for the equivalence of the edited netlist, each REVISION bit made its tie cell
 synth-1.4: $(E14)/synth/$(TOP).v
@@ -78,14 +78,30 @@ $(E14)/place/$(TOP).odb: $(E14)/netlist/edit.tcl $(call content,flow/eco_place.t
 	$(call pnr_in,$(R14),flow/eco_place.tcl,$(E14)/place/place.log)
 	@tail -1 $(E14)/place/place.log
 
-# Only the touched nets route, every other net held as special wiring, as in release 1.1
+# Spare groups near a grid over the standard-cell area, in fill sites that no li1 or met1 wire crosses, clear of the
+# rx capture flops and the clock trunk; their inputs tied low in each group, outputs open
+spares-1.4: $(E14)/spares/$(TOP).odb
+
+$(E14)/spares/$(TOP).odb: $(E14)/place/$(TOP).odb $(call content,flow_1_4/spare_plan.py flow_1_4/spares.tcl $(R14_COMMON))
+	rm -rf $(E14)/spares
+	mkdir -p $(E14)/spares
+	python3 flow_1_4/spare_plan.py --def $(E14)/place/$(TOP).def --lef $(TECH_LEF) --lef $(CELL_LEF) \
+		$(foreach lef,$(MACRO_LEFS),--lef $(lef)) --tcl $(E14)/spares/plan.tcl --json $(E14)/spares/plan.json \
+		> $(E14)/spares/plan.log
+	SPARE_DB=build/eco/place/$(TOP).odb SPARE_PLAN=build/eco/spares/plan.tcl SPARE_OUT=build/eco/spares \
+		$(call pnr_in,$(R14),flow_1_4/spares.tcl,$(E14)/spares/spares.log)
+	awk '$$1 == "{spare_g" || /^    \{spare_/ { print $$NF }' $(E14)/spares/plan.tcl | tr -d '}' | sort -u > $(E14)/spares/nets.txt
+	@echo "spares: $$(grep -c . $(E14)/spares/nets.txt) tie nets; $$(tr '\n' ' ' < $(E14)/spares/summary.txt)"
+
+# Only the touched nets and the spares' tie nets route, every other net held as special wiring, as in release 1.1
 route-1.4: $(E14)/route/$(TOP).def
 
-$(E14)/route/$(TOP).def: $(E14)/place/$(TOP).odb $(call content,flow/eco_route.tcl flow/eco_route_held.tcl flow/eco_hold.py \
+$(E14)/route/$(TOP).def: $(E14)/spares/$(TOP).odb $(call content,flow/eco_route.tcl flow/eco_route_held.tcl flow/eco_hold.py \
 		$(R14_COMMON))
 	rm -rf $(E14)/route
 	mkdir -p $(E14)/route
-	$(call pnr_in,$(R14),flow/eco_route.tcl,$(E14)/route/unrouted.log)
+	ECO_ROUTE_DB=build/eco/spares/$(TOP).odb ECO_ROUTE_EXTRA=build/eco/spares/nets.txt \
+		$(call pnr_in,$(R14),flow/eco_route.tcl,$(E14)/route/unrouted.log)
 	python3 flow/eco_hold.py hold --def-in $(E14)/route/unrouted.def --touched $(E14)/route/touched.txt \
 		--def-out $(E14)/route/held.def
 	$(call pnr_in,$(R14),flow/eco_route_held.tcl,$(E14)/route/route.log)
