@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 plan. A second review of the plan, again by reading alone, added five cases (R2-1 to R2-5), a simulation probe of the
 frozen design one more (P-1), and reading the surviving mutants another (M-1). A review of the plan for release 1.1's
 ECO, by reading, added five more (E-1 to E-5), one of the plan for release 1.2's power recovery four more (PR-1 to
-PR-4), and one of the plan for release 1.3's SRAM clock enables four more (RP-1 to RP-4). Each row below gives the
+PR-4), one of the plan for release 1.3's SRAM clock enables four more (RP-1 to RP-4), and one of the plan for
+release 1.4's spare cells and revision register five more (RS-1 to RS-5). Each row below gives the
 failing case,
 its severity, the fix now in the design (or the reason for none), and the bench run or flow step that shows it.
 Bench runs are named as in ``design.json`` (``+test=NAME``).
@@ -372,3 +373,59 @@ Release 1.3 review
      - ``runs/release_1_3/mutants_1_1.txt`` (``make mutants-1.3``): 26 of 30 and 16 of 20 caught, the same eight
        survivors as 1.1's, no new survivor. Two mutants moved with the new text, both caught.
 
+Release 1.4 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RS-1
+     - high
+     - The plan laid 1.4 out again with the spare groups fixed before global placement. 1.3's latest clk_core sink
+       is 7 ps inside the 100 ps insertion margin, and other placements moved the latest branch by up to 0.2 ns, so a
+       new placement could lose the margin and move the SRAM pins out of their 0 to 0.2 ns window.
+     - 1.4 is a base-layer ECO on 1.3's routed layout, rebuilt from 1.3's commit with its digest: REVISION's logic
+       by netlist edit, spares and tie cells in free sites, only the new and touched nets routed, and a frozen table
+       from 1.3's DEF that keeps placement, clock tree, pins, pin order and outline.
+     - The sign-off's frozen check (cells moved and removed 0), the clock report and capture window beside 1.3's
+       (``runs/release_1_4/compare_1_3.txt``) and the insertion margin at ss (``runs/release_1_4.rst``).
+   * - RS-2
+     - high
+     - A spare's pins are on li1 and reached through mcon. With its outputs open and its inputs on a tie net, nothing
+       keeps met1 off them, and an ECO that routes only its own nets with the others held can't reach a pin that a
+       held wire shuts in (1.1's first held route stopped on 8 such pins).
+     - The groups take only fill sites that no li1 or met1 signal wire crosses, and the metal-only stage takes the
+       nearest spare whose pins are reachable.
+     - The spare-cell table with its count of reachable pins (``runs/spares_1_4.rst``), and the ECO test routing to
+       its spares with every other net held (``runs/eco_1_4_test.rst``).
+   * - RS-3
+     - medium
+     - The flow's check of unclocked registers exempted only the SRAMs' tied ``clk1`` pins, and the floorplan check
+       fails on scan flops in no chain, so spare flops with tied clocks out of the chains fail both.
+     - The project's checks exempt instances named ``spare_`` at the top level and nothing else: unclocked
+       registers, unchained scan flops, the gate check, the power and unit-size tables and the equivalence jobs.
+     - ``make spare-checks`` and ``make spare-checks-bad``: each check fails on a flop that is not a spare, left
+       unclocked or out of the chains (``runs/spare_checks_1_4.rst``).
+   * - RS-4
+     - medium
+     - The plan judged the metal-only change by the project's own GDS comparison on a partial sign-off run, while the
+       sign-off command already judges it (``[frozen]`` keeping ``base_layers``), and the ECO had no configuration
+       of its own.
+     - ``signoff/crx_top_1_4_eco.toml`` holds the locked limits and a frozen table from 1.4's routed DEF that keeps
+       base layers, placement, pins, pin order, outline and ports. The project's GDS comparison only lists the
+       changes on mcon and above by net.
+     - The ECO test's full sign-off run on its own output folder (``runs/eco_1_4_test.rst``).
+   * - RS-5
+     - medium
+     - The mutant prover cuts instances out and leaves their outputs free, so a REVISION bit taken from a kit tie
+       cell in the RTL would give a mutant that changes nothing in simulation yet is never proved equivalent.
+     - Each REVISION bit is a constant in a module of its own, with no expression and no kit cell. The layout gives
+       each bit a tie cell of the instance's name.
+     - The mutant table of 1.4 beside 1.3's (``runs/release_1_4/mutants_1_3.txt``: 27 of 30 and 16 of 20, no new
+       survivor) and the bench's reads and writes of ``REVISION`` (``runs/bench_1_4.rst``).

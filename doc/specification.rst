@@ -560,6 +560,49 @@ trees. The route stage's clock ECO sets each register branch against the registe
 changes, and the recovery stage no longer takes a clock cell down to a size that makes its registers the latest,
 nor pads a group again once it has lost a delay cell.
 
+Release 1.4 spare cells and a revision register
+-----------------------------------------------
+
+Release 1.4 adds two things that a production block needs and 1.3 lacked. Software can now tell the releases apart
+by ``REVISION`` (0x0FC), which reads ``0x00000104``, while ``ID`` keeps ``0x43525801``. And a later functional fix
+can be made in metal alone: 1.1's ECO needed 47 new cells, each with its own diffusion, poly and contacts, because the
+block had no spare cells. Each REVISION bit is a module of its own (``crx_revision_one`` or ``crx_revision_zero``)
+that holds a constant and nothing else, so the mutant draw sees a constant, and in the layout each bit is a
+``conb_1`` tie cell of the same name (``u_csr.u_revision_NN``). A metal-only change of the value moves the bit's
+net from one output of its tie cell to the other.
+
+1.4 is not placed again. 1.3's latest clk_core sink is 107 ps inside the 3.5 ns cap, and other placements moved the
+latest branch by up to 0.2 ns, so 1.4 is a base-layer ECO on 1.3's routed layout, which is rebuilt from 1.3's
+release commit and checked against its digest first. The steps are:
+
+#. The netlist edit adds REVISION's read logic in front of the CSR's read-data and response flops: a decode of word
+   0x03F with READ_TAKE, WRITE_TAKE and the register reset, one ``mux2`` on each ``s_axil_rdata`` flop's D pin
+   whose other input is the bit's tie cell, and an ``and2b`` on each response flop that turns SLVERR into OKAY.
+   Buffers beside the slave's state flops and the reset multiplexer carry their signals to the decode. That is 77
+   cells, 32 of them tie cells. The edit is checked against a synthesis of the 1.4 RTL in which each REVISION
+   bit is its tie cell, so the sign-off's equivalence proves the edit.
+#. The cells go into fill sites beside their loads that no li1 or met1 wire crosses.
+#. The spare groups go into fill sites of the same kind (below).
+#. Only the new nets, the spares' tie nets and the nets whose pins moved are routed, with every other net held.
+
+Every 1.3 cell keeps its place, and the clock tree, the pins and the outline are 1.3's. The sign-off's frozen check
+compares the layout with 1.3's DEF on exactly these points.
+
+The spare groups stand near the points of a staggered grid over the standard-cell area. The grid's pitch is set so
+that every point of that area lies within 200 um of a spare of each kind. Each group holds an ``inv_2``, ``buf_2``,
+``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``, ``a21oi_2``, ``o21ai_2``, ``xor2_2``, ``mux2_2``, a scan flop
+``sdfxtp_1`` and a ``conb_1``. Every input of a group, the flop's clock, data and scan pins included, sits on the
+tie cell's low output, and the outputs are open, so the spares toggle nothing, join no clock tree and stay out of
+the scan chains. A spare's pins are on li1 and are reached through mcon, and a held met1 wire over a pin would shut
+it in, so the groups take only sites that no met1 signal wire crosses. The groups also keep clear of the rx capture
+flops and the clock trunk. The project's checks exempt instances whose names start with ``spare_`` and nothing
+else.
+
+A metal-only change uses the stage in ``flow_1_4/metal_eco.py``. It reads a gate-level change, takes the nearest
+unused spare of each kind whose pins are reachable, ties off what the change frees, reroutes only the changed nets
+with every other net held, and repairs antennas only by changing layers, since a metal-only change can add no
+diode. Its sign-off configuration keeps the base layers of 1.4 frozen.
+
 RTL freeze
 ----------
 
@@ -576,3 +619,7 @@ Release 1.3 changes ``rtl/`` for the power goal that 1.2 left open (design revie
 and their assertions, with 1.1's gain fix folded into ``crx_stf_detect.sv``. M-1's assertion stays in its patch,
 applied to a copy for simulation. Releases 1.0, 1.1 and 1.2 are rebuilt from their release commits
 (``make release-1.0``, ``release-1.1``, ``release-1.2``), which check their GDS digests.
+
+Release 1.4 changes ``rtl/`` for REVISION alone (``crx_csr.sv`` and the two constant modules), and its RTL is
+proved equal to 1.3's except at the CSR's read data and responses. Release 1.3 is rebuilt from its release commit
+(``make release-1.3``), and that rebuild is the start of 1.4's layout.

@@ -133,7 +133,13 @@ R14_DB := $(E14)/final/$(TOP).odb
 
 .PHONY: layout-1.4 handoff-1.4
 
-layout-1.4: $(E14)/final/$(TOP).gds runs/$(TOP)_1_4_routed.png
+layout-1.4: $(E14)/final/$(TOP).gds runs/$(TOP)_1_4_routed.png runs/$(TOP)_1_4_eco.png
+
+# REVISION's cells and the spare groups in red, with the wires of the nets that the ECO routed
+runs/$(TOP)_1_4_eco.png: $(E14)/final/$(TOP).odb $(call content,scripts/eco_picture.py)
+	python3 scripts/eco_picture.py --def $(E14)/final/$(TOP).def --prefix u_csr.revision --prefix u_csr.u_revision_ \
+		--prefix spare_ --touched $(E14)/route/touched.txt --out $(E14)/final/$(TOP)_eco.ppm
+	$(call shrink,$(E14)/final/$(TOP)_eco.ppm,$@)
 
 runs/$(TOP)_1_4_routed.png: $(E14)/final/$(TOP).odb $(call content,flow_1_4/image.tcl)
 	$(call view_in,$(R14),flow_1_4/image.tcl,$(E14)/final/image.log)

@@ -22,11 +22,12 @@ LAYERS = {"met1": (0, 150, 0), "met2": (0, 90, 230), "met3": (230, 140, 0), "met
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_in", required=True)
-    parser.add_argument("--prefix", default="eco_", help="names of the ECO's cells and nets")
+    parser.add_argument("--prefix", action="append", help="starts of the names of the ECO's cells and nets (eco_)")
     parser.add_argument("--touched", help="file with the names of the other nets of the ECO")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    prefixes = tuple(args.prefix or ["eco_"])
     text = Path(args.def_in).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     cells = []
@@ -34,12 +35,12 @@ def main():
         match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
         if match:
             cells.append((match.group(1), match.group(2), int(match.group(3)) / units, int(match.group(4)) / units))
-    new = [cell for cell in cells if cell[0].startswith(args.prefix)]
+    new = [cell for cell in cells if cell[0].startswith(prefixes)]
     touched = set(Path(args.touched).read_text().split()) if args.touched else set()
     wires = []
     for entry in split_section(text, "NETS")[1]:
         name = entry.split()[1].replace("\\", "")
-        if not (name.startswith(args.prefix) or name in touched) or "+ ROUTED" not in entry:
+        if not (name.startswith(prefixes) or name in touched) or "+ ROUTED" not in entry:
             continue
         for wire in special_wiring(entry[entry.find("+ ROUTED"):], {}):
             tokens = re.findall(r"\([^)]*\)|\S+", wire)
