@@ -98,7 +98,28 @@ those of 1.1 and 1.2. The abstract equals 1.1's pin for pin and is checked again
 equals 1.1's, and the written SDCs equal 1.1's with the reference register of each port budget set aside
 (``build/1_3/handoff/drop_in.txt``). As for 1.2, the SoC takes all of 1.3's views together, GDS, abstract, timing
 models, netlist, SPEF, SDCs, capture skew report and scan chain description, and keeps none of an earlier release's,
-and it balances its clocks by 1.3's insertion (``runs/release_1_3/clock_report.txt``). 1.3 supersedes 1.2.
+and it balances its clocks by 1.3's insertion (``runs/release_1_3/clock_report.txt``). 1.3 supersedes 1.2, and 1.4 supersedes 1.3.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is 1.3's layout with ``REVISION`` and 1,044 spare cells added by a base-layer ECO: no 1.3 cell moved,
+and 1.3's clock tree and routing stay but for the nets that the ECO touched. The function at the ports is 1.3's
+except for the new register (``runs/release_1_4/rtl_equivalence.txt``). ``make signoff`` builds its views into
+``build/1_4/handoff/``, and the drop-in contract is checked as for 1.3 (``build/1_4/handoff/drop_in.txt``): the
+outline, the pins and their order, the SRAM places and the supply pins are 1.1's, the abstract equals 1.1's pin for
+pin and is checked against the 1.4 GDS, and the SDCs are 1.1's. The SoC takes all of 1.4's views together and keeps
+none of an earlier release's. The clock insertion and the capture skew are 1.3's to within a few picoseconds
+(``runs/release_1_4/compare_1_3.txt``), but the SoC takes 1.4's figures.
+
+``REVISION`` (0x0FC) reads ``0x00000104`` and ``ID`` still reads ``0x43525801``. A driver that must work on every
+release reads ``REVISION`` and takes an SLVERR response as a release from 1.0 to 1.3, where the address is unmapped.
+
+The spare cells are named ``spare_gNN_KIND``. They are tied off and draw only leakage, they are in no scan chain
+(the scan chain description is unchanged), and their flops have their clocks tied low. An SoC flow that checks for
+unclocked or unchained flops must exempt them by that prefix. The netlist carries them, and an SoC equivalence
+check that compares the block's netlist must leave them out as registers that nothing reads. The metal-only ECO
+stage of 1.4 (``runs/eco_1_4_test.rst``) shows how a later fix uses them without changing the base layers.
 
 Physical
 --------
