@@ -206,8 +206,10 @@ $(R14)/tb/scan_shift_tb.sv: $(call content,tb/scan_shift_tb.sv eco/scan_shift_re
 
 checks-final-1.4: $(R14)/tb/scan_shift_tb.sv
 	$(MAKE) -k scan-shift xcheck clock-report capture-window shift-skew worst-paths sram-paths decoder-paths \
-		gate-check-placement $(R14_CHECK_VARS)
+		gate-check-placement spare-table layout-checks-1.4 $(R14_CHECK_VARS) \
+		SPARE_TABLE_DEF=$(E14)/final/$(TOP).def SPARE_TABLE=$(R14_RUNS)/spare_table.txt
 	$(MAKE) power-1.4
+	$(MAKE) mutants-1.4 MUTANTS_1_4=build/signoff/$(TOP)_1_4/mutants/mutants.csv
 	$(MAKE) compare-1.4
 
 # Power of 1.4 by class and unit from its sign-off run, beside 1.3's, 1.2's and 1.1's
@@ -238,3 +240,17 @@ compare-1.4:
 	done
 	cat $(R14_RUNS)/compare_1_3.txt
 
+
+# The layout checks of the flow (constraints in both modes, macros, supplies, unclocked registers) on 1.4's final
+# layout, which exempt the spares by name. The floorplan and scan check reads the stitched layout, whose scan ports
+# have no buffers yet, so the chains of the routed netlist are shown by the scan shift simulation instead.
+.PHONY: layout-checks-1.4
+
+layout-checks-1.4: $(E14)/final/$(TOP).odb $(call content,flow/checks.tcl)
+	mkdir -p $(R14)/build/flow/check
+	for mode in func shift; do \
+		CHECK_DEF=$(abspath $(E14)/final/$(TOP).def) CHECK_STAGE=final CHECK_MODE=$$mode \
+			$(call pnr_in,$(R14),flow/checks.tcl,$(R14)/build/flow/check/$$mode.log) \
+			|| { cat $(R14)/build/flow/check/$$mode.rpt; exit 1; }; \
+		cat $(R14)/build/flow/check/$$mode.rpt; \
+	done
