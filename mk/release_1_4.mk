@@ -36,7 +36,7 @@ build/releases/1.3/build/1_3/build/flow/recover/$(TOP).gds:
 E14 := $(R14)/build/eco
 R14_COMMON := $(BACKEND_COMMON) $(SDC)
 
-$(R14)/.root: $(START_1_3)/$(TOP).gds
+$(R14)/.root: $(START_1_3)/$(TOP).gds $(VIEWS)/.done
 	python3 scripts/gds_digest.py $(START_1_3)/$(TOP).gds --expect $(RELEASE_1_3_GDS_DIGEST)
 	mkdir -p $(R14)/build/flow $(E14)
 	for link in flow flow_1_2 flow_1_3 flow_1_4 constraints scripts; do ln -sfn $(CURDIR)/$$link $(R14)/$$link; done
