@@ -193,7 +193,7 @@ R14_CHECK_VARS := CHECK_DB=$(R14_DB) CHECK_SPEF=$(E14)/final/$(TOP).CORNER.spef 
 	SCAN_CHAINS=$(START_1_3)/../stitch/chains.json SCAN_TESTBENCH=$(R14)/tb/scan_shift_tb.sv XCHECK_NETLIST=$(E14)/final/$(TOP).v \
 	XCHECK_RTL="$(R14_RTL_FILES)" SIGNOFF_DIR=build/signoff/$(TOP)_1_4 GATE_CHECK_NETLIST_PLACEMENT=$(E14)/final/$(TOP).v
 
-signoff-1.4: sources-1.4 layout-1.4 handoff-1.4
+signoff-1.4: sources-1.4 synth-1.4 layout-1.4 handoff-1.4
 	signoff run signoff/$(TOP)_1_4.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1_4
 	$(MAKE) checks-final-1.4
 
