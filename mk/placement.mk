@@ -24,6 +24,7 @@ $(FP)/synth/$(TOP).v: $(RP)/.root $(R14_SOURCES) $(VIEWS)/.done $(call content,$
 	$(call synthesize_1_4,$(FP)/synth,$(R14_RTL_FILES),$(ACS_COUNT),$(FP)/synth/synth.log)
 	mv $(FP)/synth/$(TOP).v $(FP)/synth/$(TOP).boxes.v
 	python3 flow_1_4/revision_ties.py $(FP)/synth/$(TOP).boxes.v --out $@
+	python3 flow_1_4/revision_ties.py --in-place $(FP)/synth/hints/*.v $(FP)/synth/stages/*.v
 	grep 'clock gates for' $(FP)/synth/synth.log | sed 's/^Note: //' > $(FP)/synth/gating.txt
 	@echo "synthesis: $$(cat $(FP)/synth/cells.txt) cells and 32 tie cells; $$(cat $(FP)/synth/gating.txt)"
 
