@@ -59,3 +59,18 @@ crx_top_1_3,setup_slack_ns,0
 crx_top_1_3,synth_cells,63287
 crx_top_1_3,timed_endpoints,62292
 crx_top_1_3,wire_length_um,2.81203e+06
+crx_top_1_4,bench_symbol_cycles,2367
+crx_top_1_4,cell_area_um2,737690
+crx_top_1_4,core_area_um2,6.11067e+06
+crx_top_1_4,die_area_um2,6.21784e+06
+crx_top_1_4,die_aspect,1.4941
+crx_top_1_4,excepted_endpoints,29880
+crx_top_1_4,exceptions,18
+crx_top_1_4,hold_slack_ns,0.044548
+crx_top_1_4,max_delays_ns,13.333
+crx_top_1_4,period_ns,13.333
+crx_top_1_4,power_mw,95.8783
+crx_top_1_4,setup_slack_ns,0
+crx_top_1_4,synth_cells,63033
+crx_top_1_4,timed_endpoints,62292
+crx_top_1_4,wire_length_um,2.82023e+06
