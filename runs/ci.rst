@@ -1,6 +1,17 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit 821fa0b (release 1.4 with its release tables), with an empty HOME and an
+empty build folder, 15 cores, beside the release run's ``--release`` sign-off at 8 threads: exit 0 in 17 min 1 s
+(1,021 s). Model self-test, then release 1.4's bench through the sign-off command (design 14 of 14, bench 17 of 17,
+coverage 3 of 3, mutants 2 of 2 items), the fifteen unit benches, the 13 SRAM assertion faults each caught and the
+RTL check against 1.3 (664 of 700 points proved equal with REVISION's outputs left out, the full run differing at
+``s_axil_bresp[1]``), beside the 1.4 RTL through 1.3's flow up to the stitched chains: 0 faults in func and shift
+mode, the early run on the stitched DEF (sdc, exceptions, constrained, placement), the stitched netlist EQUIVALENT
+to the RTL with the gating's hints, the floorplan and scan check (25,955 passed, 0 failed) and the clock gate check
+(543 gates, every SCE on scan_en, none behind another, ten SRAM gates). The time was taken with the other sign-off
+run sharing the machine, so it is an upper bound for CI alone. The lock check is not applicable in a clone.
+
 ``.ci/run`` in a fresh clone of commit 8d75f0b (914adb6 with the release records), with an empty HOME and an empty
 build folder, 15 cores, on a newly started machine with nothing else running: exit 0 in 14 min 1 s (841 s), with the
 same results as the run on 914adb6 below: design 14 of 14, bench 17 of 17, coverage 3 of 3, mutants 2 of 2 items;
