@@ -56,6 +56,11 @@ bench-1.3           52c7b9c  bench, mutants      -          -      -        -   
 clock-1.3 (a to f)  (c)      recovered layout    +1.037     0      +0.052   0          0         -            clock_1_3
 signoff-1.3         91382b8  whole sign-off      0 (latch)  0      +0.045   0          0 (deck)  727,539      release_1_3
 release-1.3         91382b8  make signoff, bars  0 (latch)  0      +0.045   0          0 (deck)  727,539      release_1_3
+bench-1.4           b713570  bench, mutants      -          -      -        -          -         -            bench_1_4
+spares-1.4          19856fc  spare plan, table   -          -      -        -          -         -            spares_1_4
+signoff-1.4         c0a287e  whole sign-off      0 (latch)  0      +0.045   0          0 (deck)  737,690      release_1_4
+release-1.4         11b4818  make signoff, bars  0 (latch)  0      +0.045   0          0 (deck)  737,690      release_1_4
+eco-1.4-test        8f406ec  metal-only ECO      0 (latch)  0      +0.045   0          0         -            eco_1_4_test
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -100,6 +105,16 @@ build. ``release_1_3/`` holds the tables of the project's checks on 1.3's layout
 mutants beside 1.1's and the comparisons with 1.2 and 1.1. ``release_rebuilds.rst`` records the rebuilds of 1.0,
 1.1 and 1.2 from their release commits. ``crx_top_1_3_routed.png`` is 1.3's routed layout. ``signoff.csv`` holds
 ``crx_top_1_3`` for 1.3 (release-1.3).
+
+Release 1.4: ``bench_1_4.rst`` records the bench, the unit benches and the mutants on 1.4's RTL, with the
+demapper's write-priority test, ``spares_1_4.rst`` the spare plan and the spare-cell table, and
+``spare_checks_1_4.rst`` the project's checks that exempt the spares. ``release_1_4.rst`` records the sign-off run
+signoff-1.4 in the development build and the release run release-1.4, ``make signoff`` from a clean clone and the
+sign-off command with the release bars on its build. ``release_1_4/`` holds the tables of the project's checks on
+1.4's layout, the RTL check against 1.3, the spare-cell table, its power by class and unit, the mutants beside
+1.3's and the comparison with 1.3. ``eco_1_4_test.rst`` records the test of the metal-only ECO stage on a copy of
+1.4's layout. ``crx_top_1_4_routed.png`` is 1.4's routed layout and ``crx_top_1_4_eco.png`` its ECO cells and
+spare groups. ``signoff.csv`` holds ``crx_top_1_4`` for 1.4 (release-1.4).
 
 (b) f571301 with banks of up to 16 bits in ``flow_1_2/config.tcl``, not committed. Only its power was signed off;
 the flow's own timing met, and clk_core's insertion reached 3.506 ns at ss, over the cap.
