@@ -61,6 +61,7 @@ spares-1.4          19856fc  spare plan, table   -          -      -        -   
 signoff-1.4         c0a287e  whole sign-off      0 (latch)  0      +0.045   0          0 (deck)  737,690      release_1_4
 release-1.4         11b4818  make signoff, bars  0 (latch)  0      +0.045   0          0 (deck)  737,690      release_1_4
 eco-1.4-test        8f406ec  metal-only ECO      0 (latch)  0      +0.045   0          0         -            eco_1_4_test
+eco-1.4-signoff     (d)      whole sign-off      0 (latch)  0      +0.045   0          0 (deck)  737,690      eco_1_4_test
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -115,6 +116,9 @@ sign-off command with the release bars on its build. ``release_1_4/`` holds the 
 1.3's and the comparison with 1.3. ``eco_1_4_test.rst`` records the test of the metal-only ECO stage on a copy of
 1.4's layout. ``crx_top_1_4_routed.png`` is 1.4's routed layout and ``crx_top_1_4_eco.png`` its ECO cells and
 spare groups. ``signoff.csv`` holds ``crx_top_1_4`` for 1.4 (release-1.4).
+
+(d) the metal-only ECO test's layout (``make metal-eco-signoff`` at f187cc0, the stage of 8f406ec), with
+``signoff/crx_top_1_4_eco.toml``, run eco-1.4-signoff; SIGNOFF FAIL on the checks that the test's mutant fails by design.
 
 (b) f571301 with banks of up to 16 bits in ``flow_1_2/config.tcl``, not committed. Only its power was signed off;
 the flow's own timing met, and clk_core's insertion reached 3.506 ns at ss, over the cap.

@@ -156,9 +156,28 @@ layout and logic checks (metal_eco_layout)     size, structure, placement, macro
 slack, electrical (metal_eco_timing)           PASS, 42 of 42 and 19 of 19
 ============================================== ================================================================
 
-The whole sign-off run (``make metal-eco-signoff``) has not been run, since it waits for its turn among the whole
-runs. The bench, gatesim and mutant checks will then run on the changed RTL, whose mutant the bench catches in the
-registers run, so that run is expected to fail. Its verdict is to be added here.
+The whole sign-off run (``make metal-eco-signoff``, ``signoff run signoff/crx_top_1_4_eco.toml -j 8`` on its own
+``--out`` folder, run eco-1.4-signoff) took 33 min 12 s and ended SIGNOFF FAIL, 23 passed, on the checks that
+the test's mutant fails by design::
+
+  PASS  equiv        6 of 6 items passed   (the ECO netlist against the resynthesized changed RTL)
+  PASS  frozen       6 of 6 items passed   (base_layers, placement, pins, pin_order, outline, ports)
+  PASS  rtl          7 of 7 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  antenna, placement, routing, grid, macros, lvs, drc, clocks, sdc, exceptions, constrained, crossings
+  FAIL  bench        8 of 17 items passed  (slot 0 loses its frames in 9 of 12 runs: mutant 93)
+  ERROR coverage, mutants, power, ir       (each needs a passing workload run)
+  FAIL  gatesim      6 of 24 items passed  (the routed netlist fails the same runs as its RTL)
+  ERROR goals        6 of 8 items passed   (bench_symbol_cycles and power_mw not measured)
+  ERROR record                             (no row for crx_top_1_4_eco, which is not released)
+  cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 19, hold 0.044548 ns, DRC 0
+
+The registers run passes its REVISION checks at 0x00000105 and fails only on slot 0's frames and counters. The
+failures are the mutant's, which the bench is meant to catch, so they stand in ``signoff/pending`` under
+``crx_top_1_4_eco`` with that reason, and the verdict with those rows is expected to be SIGNOFF OPEN. That was not
+seen in a run: the rows were written after this run, and the run was not repeated. The metal-only judgement itself,
+``frozen`` with ``base_layers``, passed, and so did equivalence, layout, DRC, LVS and timing.
 
 GDS comparison
 --------------
