@@ -545,9 +545,9 @@ Addresses are byte addresses. ``s`` is a slot (0 to 3) and ``k`` a bin (0 to 7).
    * - ``0x0FC``
      - ``REVISION``
      - RO
-     - ``0x00000104``
-     - [15:8] major and [7:0] minor release number, [31:16] 0. Added in release 1.4, whose value
-       it gives.
+     - ``0x00000105``
+     - [15:8] major and [7:0] minor release number, [31:16] 0. Added in release 1.4, which reads
+       ``0x00000104``.
 
 Any other address in the 4 KB window is unmapped. A read of an unmapped address returns 0 with
 SLVERR, and a write to one is ignored with SLVERR. Writes to read-only registers are ignored with

@@ -208,7 +208,7 @@ module crx_csr (
   // is a constant module of its own (u_revision_NN), which the layout makes a tie cell of the same name.
   logic [31:0] revision;
 
-  crx_revision_zero u_revision_00 (.value (revision[0]));
+  crx_revision_one  u_revision_00 (.value (revision[0]));
   crx_revision_zero u_revision_01 (.value (revision[1]));
   crx_revision_one  u_revision_02 (.value (revision[2]));
   crx_revision_zero u_revision_03 (.value (revision[3]));
