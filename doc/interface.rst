@@ -223,7 +223,13 @@ and the three nibbles of Q follow on the next three edges with ``rx_frame`` low.
 starts on every third rising edge (9.6 Msps). When ``rx_frame`` breaks the pattern 1, 1, 1, 0, 0, 0
 counted from a rising edge, the capture logic re-aligns on the next complete pattern, and the next
 sample it delivers carries a frame error, which is counted in ``RX_FRAME_ERRORS`` and sets
-``IRQ_STATUS[3]``.
+``IRQ_STATUS[3]``. The next pattern may begin inside the broken one. After one ``rx_clk`` period of
+``rx_frame`` high between two samples, for example, the sample that starts on the next rising edge
+is taken and flagged.
+
+A frame error neither ends nor marks a frame in progress on any slot. Such a frame is usually
+decoded whole, but it may also be delivered with status 0 and wrong octets, or fail its header
+check.
 
 Frame output stream
 -------------------
@@ -424,6 +430,9 @@ one ``clk_ctl`` cycle later. Edges are counted on ``clk_ctl`` with the valid fir
      - edge 2
      - edge after the response is taken
 
+An unmapped address is answered as a ``clk_ctl`` register, with its response at edge 1, also
+during the core reset.
+
 With ``bready`` and ``rready`` held high, back-to-back accesses thus take three ``clk_ctl`` cycles
 each to a ``clk_ctl`` register and four to a core-backed one. A write to a ``clk_ctl`` register
 takes effect at edge 1, and a write to ``SLOT_COMMAND`` issues its abort at the ``clk_core`` edge
@@ -471,8 +480,8 @@ Addresses are byte addresses. ``s`` is a slot (0 to 3) and ``k`` a bin (0 to 7).
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [0] frame ok, [1] header error, [2] frame aborted or overflow, [3] rx frame error,
-       [4] bin power latched
+     - [0] frame ok, [1] header error, [2] frame aborted or overflow (a packet closed with status
+       1, 2 or 3), [3] rx frame error, [4] bin power latched
    * - ``0x020 + 0x10 s``
      - ``SLOT_CONFIG``
      - RW
@@ -482,12 +491,17 @@ Addresses are byte addresses. ``s`` is a slot (0 to 3) and ``k`` a bin (0 to 7).
      - ``SLOT_CCA_THRESHOLD``
      - RW
      - ``0xFFFFFFFF``
-     - [31:0] clear-channel threshold, compared with latched power [47:16]
+     - [31:0] clear-channel threshold, compared with latched power [47:16] of the slot's bin (see
+       ``SLOT_STATUS``)
    * - ``0x028 + 0x10 s``
      - ``SLOT_STATUS``
      - RO core
      - ``0x10``
-     - [1:0] state (0 off, 1 search, 2 header, 3 payload), [3:2] frame number, [4] channel clear
+     - [1:0] state (0 off, 1 search, 2 header, 3 payload), [3:2] frame number, [4] channel clear.
+       A slot leaves state 1 for 2 when its detector finds the LTF start. [4] reads 1 while the
+       latched power [47:16] of the bin that the slot took when it last entered the search state is
+       below ``SLOT_CCA_THRESHOLD``. That bin is 0 after the core reset, for disabled slots too, and
+       the power is 0 before the first latch.
    * - ``0x02C + 0x10 s``
      - ``SLOT_COMMAND``
      - WO core
@@ -572,9 +586,11 @@ but the slot takes its bin only when it enters the search state, so a new bin wr
 enabled slot applies after the slot's next frame ends or is aborted.
 
 A write of 1 to ``SLOT_COMMAND[0]`` aborts the slot's frame as a disable does, and the slot
-searches again. A command to a slot that is searching only steps its frame number, and a command to
-a disabled slot has no effect. The frame number in ``SLOT_STATUS`` steps on every disable, abort,
-header error and frame end.
+searches again. A command to a slot that is searching only steps its frame number and keeps its bin,
+and a command to a disabled slot has no effect. A slot is searching until its detector finds the
+LTF start, so a command while a frame's STF is on the air does not stop that frame from being
+received. The frame number in ``SLOT_STATUS`` steps on every disable, abort,
+header error and frame end, and for every enabled slot when the core sees an rx reset begin.
 
 Bin power
 ~~~~~~~~~

@@ -20,7 +20,8 @@ Software picks a channel (bin 0 to 7) for each of the four slots and enables the
 channel for a short training field. On detection the slot's carrier offset is corrected, the long training field gives the
 channel estimate, the three PHR symbols are decoded at MCS0, and the PSDU symbols follow at the PHR's MCS. The frame leaves
 on AXI4-Stream with the slot on ``m_axis_tid``, opened by a header beat and closed by tlast with a status. The slot then
-searches again. Meanwhile the bin-power block integrates the power of all eight channels over a programmed number of
+searches again, from the moment the frame's last PSDU symbol has arrived, so a frame that follows with no gap is
+received. Meanwhile the bin-power block integrates the power of all eight channels over a programmed number of
 filter-bank blocks, for clear-channel assessment and for software.
 
 A slot takes its configuration (its bin) when it starts searching. Disabling a slot acts at once: the slot's frame
