@@ -94,3 +94,8 @@ synthesize_1_4 = SYNTH_OUT=$(1) SYNTH_FILES="$(2)" ACS_COUNT=$(3) SYNTH_THREADS=
 reference_rtl_cut = $(SYNTH_TOOL) ref --top crx_top --threads $(THREADS) -G ACS_COUNT=$(3) \
 	--lib $(SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) $(foreach port,$(5),--remove-port $(port)) \
 	--findings $(1).findings --json $(1).json -o $(1) $(2) > $(4) 2>&1
+
+# Release 1.5's synthesis: 1.4's, on the 1.5 RTL
+# $(call synthesize_1_5,OUT,FILES,ACS_COUNT,LOG)
+synthesize_1_5 = SYNTH_OUT=$(1) SYNTH_FILES="$(2)" ACS_COUNT=$(3) SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_TOOL) tools/synth_1_5.tcl > $(4) 2>&1
