@@ -3,8 +3,9 @@
 // Decoded bits arrive tagged with their slot. Each slot collects its 36 header bits, and a header
 // that passes its check opens a packet on the slot's TID with a header beat and reports the frame
 // to the scheduler. PSDU bits are descrambled and packed LSB first into words that enter the
-// output FIFO. The decoder is never held up: a beat that finds the FIFO full drops its frame and
-// leaves a closing beat owed to the slot, which is sent before the slot's next header.
+// output FIFO, and the frame end is reported with the last word. The decoder is never held up: a beat
+// that finds the FIFO full drops its frame and leaves a closing beat owed to the slot, which is sent
+// before the slot's next header.
 module crx_frame_out
   import crx_pkg::*;
 (
@@ -66,6 +67,7 @@ module crx_frame_out
   logic [31:0] gather_next;
   logic        byte_done;
   logic        word_done;
+  logic        frame_done;
   logic [31:0] word_masked;
   logic [3:0]  word_bytes;
 
@@ -89,6 +91,7 @@ module crx_frame_out
 
   assign byte_done = bit_payload & bit_taken & (bit_position[2:0] == 3'd7);
   assign word_done = byte_done & ((bit_position[4:3] == 2'd3) | (bytes_left[bit_slot] == 11'd1));
+  assign frame_done = byte_done & (bytes_left[bit_slot] == 11'd1);
 
   // Bytes above the last one written are zero
   always_comb begin
@@ -127,7 +130,9 @@ module crx_frame_out
         position[s] <= '0;
         bytes_left[s] <= '0;
       end else if ((bit_header || bit_payload) && bit_slot == 2'(s)) begin
-        if (in_end) begin
+        // The scheduler steps the frame number at the last word, so the tail and pad bits after it are
+        // stale and their end bit never clears the position
+        if (in_end || frame_done) begin
           position[s] <= '0;
         end else if (bit_taken) begin
           position[s] <= bit_position + 5'd1;
@@ -172,7 +177,7 @@ module crx_frame_out
       word_valid <= word_done;
       header_go <= bit_header & in_end;
       for (int s = 0; s < 4; s++) begin
-        frame_closed[s] <= bit_payload & in_end & (bit_slot == 2'(s));
+        frame_closed[s] <= frame_done & (bit_slot == 2'(s));
       end
     end
   end

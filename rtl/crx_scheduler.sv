@@ -1,9 +1,10 @@
 // Slot controller and FFT loader.
 // Each slot runs OFF, SEARCH, HEADER (LTF and PHR) and PAYLOAD: it takes its channel when it starts
 // searching, captures from the detector's found pulse, waits for the decoded PHR before it lets payload
-// symbols through, and re-arms the search once the last payload symbol is captured. Aborts step the
-// slot's frame number so that every engine drops the old work. Ready symbols of the slots are loaded
-// into the FFT in round robin, 128 samples from the symbol buffer's read port, with their descriptor.
+// symbols through, and re-arms the search once the last payload symbol is captured. Disables, aborts,
+// header errors and frame ends step the slot's frame number so that every engine drops the old work.
+// Ready symbols of the slots are loaded into the FFT in round robin, 128 samples from the symbol buffer's
+// read port, with their descriptor.
 module crx_scheduler
   import crx_pkg::*;
 (
@@ -103,6 +104,8 @@ module crx_scheduler
   logic [3:0]       eligible;
   logic [3:0]       discard;
   logic [3:0]       capture_end;
+  logic [3:0]       header_error;
+  logic [3:0]       stopped;
   logic             loading;
   logic [1:0]       load_slot;
   logic [1:0]       selected_status;
@@ -115,6 +118,15 @@ module crx_scheduler
       discard[s] = sym_ready[s] && !sym_taken[s] && !(loading && load_slot == 2'(s))
                 && (!fresh[s] || (payload_open[s] && sym_index[s] > last_index[s]));
       capture_end[s] = slot_state[s] == STATE_PAYLOAD && sym_ready[s] && fresh[s] && sym_index[s] >= last_index[s];
+    end
+  end
+
+  // Frame number steps
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      header_error[s] = slot_state[s] == STATE_HEADER && phr_valid && phr_slot == 2'(s) && !phr_ok;
+      stopped[s] = slot_state[s] != STATE_OFF
+                && (!slot_enable[s] || abort_cmd[s] || overrun[s] || rx_reset_start || header_error[s]);
     end
   end
 
@@ -152,11 +164,18 @@ module crx_scheduler
         end
       end
 
+      // A frame end is reported with the frame's last data beat, in whatever state the slot is by then,
+      // and steps the number on top of a stop in the same cycle. A frame found before it still takes the
+      // new number, because its first symbol is tagged only when its first LTF window closes, more than
+      // 7,000 cycles after found.
+      for (int s = 0; s < 4; s++) begin
+        slot_frame_id[s] <= slot_frame_id[s] + 2'(stopped[s]) + 2'(frame_closed[s]);
+      end
+
       for (int s = 0; s < 4; s++) begin
         if (!slot_enable[s]) begin
           // Disable acts at once, in any state
           if (slot_state[s] != STATE_OFF) begin
-            slot_frame_id[s] <= slot_frame_id[s] + 2'd1;
             abort_pending[s] <= 1'b1;
             abort_reason[s] <= STATUS_ABORTED;
           end
@@ -168,7 +187,6 @@ module crx_scheduler
           slot_bin[s] <= slot_bin_cfg[s];
           slot_restart[s] <= 1'b1;
         end else if (abort_cmd[s] || overrun[s] || rx_reset_start) begin
-          slot_frame_id[s] <= slot_frame_id[s] + 2'd1;
           abort_pending[s] <= 1'b1;
           abort_reason[s] <= abort_cmd[s] ? STATUS_ABORTED : STATUS_SAMPLE_LOSS;
           slot_capture[s] <= 1'b0;
@@ -183,8 +201,6 @@ module crx_scheduler
             slot_state[s] <= STATE_HEADER;
             slot_capture[s] <= 1'b1;
             payload_open[s] <= 1'b0;
-          end else if (frame_closed[s]) begin
-            slot_frame_id[s] <= slot_frame_id[s] + 2'd1;
           end
         end else if (slot_state[s] == STATE_HEADER) begin
           if (phr_valid && phr_slot == 2'(s)) begin
@@ -195,7 +211,6 @@ module crx_scheduler
               last_index[s] <= LAST_HEADER_INDEX + phr_nsym;
             end else begin
               // Header error: no packet was opened, so no abort notice
-              slot_frame_id[s] <= slot_frame_id[s] + 2'd1;
               slot_state[s] <= STATE_SEARCH;
               slot_capture[s] <= 1'b0;
               slot_bin[s] <= slot_bin_cfg[s];
