@@ -405,9 +405,25 @@ module crx_stf_detect (
     endcase
   end
 
+  // A decision is negative when the projection falls below an eighth of the largest one since the lock, negated.
+  // The sign change gives a quarter to a half of it, where the LTF's stretches stay nearer zero.
+  logic        [25:0] reference;
+  logic signed [26:0] margin;
+
+  assign margin = work + 27'(reference >> 3);
+
+  always_ff @(posedge detect_clk) begin
+    if (arm_rise)
+      reference <= '0;
+    else if (step == 5'd13 && state == SEARCH && !work[26])
+      reference <= work[25:0];
+    else if (step == 5'd13 && state == LOCK && !work[26] && work[25:0] > reference)
+      reference <= work[25:0];
+  end
+
   always_ff @(posedge detect_clk) begin
     if (step == 5'd13)
-      negative <= work[26];
+      negative <= margin[26];
   end
 
   // CORDIC vectoring: magnitude times 1.6468 in x, angle in z (2^-16 cycle)
