@@ -27,10 +27,10 @@ if {[file extension $database] eq ".def"} {
 set block [ord::get_db_block]
 
 # Propagated clocks
-# Insertion is measured without the constraints' derates, as the plan's stage budget counts it.
+# Insertion is measured with the constraints' derates, late on the late arrival and early on the early one, as the
+# sign-off's OCV times it. The arrivals without derates follow for the plan's stage budget.
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-unset_timing_derate
 if {$spef ne ""} {
     read_spef $spef
 } else {
@@ -39,32 +39,44 @@ if {$spef ne ""} {
     estimate_parasitics -placement
 }
 
+# The derates as the constraints set them, for the report to check that they were in force
+set file [open $func_sdc]
+set derates [lsearch -all -inline -regexp [split [read $file] \n] {^\s*set_timing_derate\s}]
+close $file
+
 # Sinks
 # Every register, latch and SRAM clock pin that a clock reaches, by the rising transition at the pin. Behind an
 # inverter that transition comes from the clock's falling edge, which is then taken off the arrival.
-set file [open $out.part w]
-puts $file "clock\tperiod_ns\tpin\tmaster\tkind\tedge\tlate_ns\tearly_ns"
-set count 0
+set sinks {}
 foreach pin [all_registers -clock_pins] {
     set clocks [get_property $pin clocks]
     if {![llength $clocks]} continue
+    lappend sinks $pin [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+}
+unset_timing_derate
+set file [open $out.part w]
+foreach line $derates {
+    puts $file "# derate: [string trim $line]"
+}
+puts $file "clock\tperiod_ns\tpin\tmaster\tkind\tedge\tlate_ns\tearly_ns\traw_late_ns\traw_early_ns"
+set count 0
+foreach {pin late_arrival early_arrival} $sinks {
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
     set master [$inst getMaster]
     set kind [expr {[$master isBlock] ? "macro" : "register"}]
-    set late_arrival [get_property $pin arrival_max_rise]
-    set early_arrival [get_property $pin arrival_min_rise]
-    foreach clock $clocks {
+    set raw_late [get_property $pin arrival_max_rise]
+    set raw_early [get_property $pin arrival_min_rise]
+    foreach clock [get_property $pin clocks] {
         set period [get_property $clock period]
         set edge rise
         set offset 0.0
-        if {$late_arrival >= $period / 2.0} {
+        if {$raw_late >= $period / 2.0} {
             set edge fall
             set offset [expr {$period / 2.0}]
         }
-        set late [expr {$late_arrival - $offset}]
-        set early [expr {$early_arrival - $offset}]
-        puts $file [format "%s\t%.3f\t%s\t%s\t%s\t%s\t%.4f\t%.4f" [get_name $clock] $period [get_full_name $pin] \
-            [$master getName] $kind $edge $late $early]
+        puts $file [format "%s\t%.3f\t%s\t%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f" [get_name $clock] $period \
+            [get_full_name $pin] [$master getName] $kind $edge [expr {$late_arrival - $offset}] \
+            [expr {$early_arrival - $offset}] [expr {$raw_late - $offset}] [expr {$raw_early - $offset}]]
         incr count
     }
 }
