@@ -11,6 +11,8 @@ CLOCK = "clk_core"
 TRUNK_INVERTER = "sky130_fd_sc_hd__clkinv_16"
 TRUNK_BUFFER = "sky130_fd_sc_hd__clkbuf_16"
 TAP_CELL = "sky130_fd_sc_hd__clkbuf_16"
+UNIT_GROUP_CELL = "sky130_fd_sc_hd__clkbuf_16"
+UNIT_GROUP_SIZE = 8
 MACRO_CLEARANCE = 12.0
 PIN_INSET = 12.0
 
@@ -62,6 +64,16 @@ def centroid(sinks):
     total = sum(sink["weight"] for sink in sinks)
     return (sum(sink["x"] * sink["weight"] for sink in sinks) / total,
             sum(sink["y"] * sink["weight"] for sink in sinks) / total)
+
+
+def unit_groups(sinks, axis="x"):
+    """Unit gates halved by count along alternating axes until each group has at most UNIT_GROUP_SIZE."""
+    if len(sinks) <= UNIT_GROUP_SIZE:
+        return [sinks]
+    ordered = sorted(sinks, key=lambda sink: (sink[axis], sink["instance"]))
+    half = len(ordered) // 2
+    other = "y" if axis == "x" else "x"
+    return unit_groups(ordered[:half], other) + unit_groups(ordered[half:], other)
 
 
 def middle(points):
@@ -186,17 +198,34 @@ def main():
         parent = f"clock_trunk_{index}"
     for side, point in zip(("west", "east"), halves):
         buffers.append({"name": f"clock_centre_{side}", "at": point, "parent": parent})
+    # A quarter's unit gates hang on drivers of up to eight gates each. Once the detectors' gates were copied by
+    # the place of their registers, one driver beside the quarter had 66 gates across it, and its 0.5 ns slew
+    # made each gate 0.2 ns slower as well, so a quarter with more gates than one group gets an inverter at
+    # their centroid on the half, which drives a buffer for each group.
+    unit_drivers = []
     for quarter, point in enumerate(quarter_points):
         half = "clock_centre_west" if quarter < 2 else "clock_centre_east"
         buffers.append({"name": f"clock_quarter_{quarter}", "at": point, "parent": half})
-        if gates[quarter]:
-            buffers.append({"name": f"clock_gates_{quarter}", "at": centroid(gates[quarter]), "parent": half})
+        if not gates[quarter]:
+            continue
+        parts = unit_groups(gates[quarter])
+        if len(parts) == 1:
+            name = f"clock_gates_{len(unit_drivers)}"
+            buffers.append({"name": name, "at": centroid(gates[quarter]), "parent": half})
+            unit_drivers.append((name, parts[0]))
+            continue
+        root = f"clock_centre_gates_{quarter}"
+        buffers.append({"name": root, "at": centroid(gates[quarter]), "parent": half})
+        for part in parts:
+            name = f"clock_gates_{len(unit_drivers)}"
+            buffers.append({"name": name, "at": centroid(part), "parent": root, "cell": UNIT_GROUP_CELL})
+            unit_drivers.append((name, part))
     # The trunk's stages down to the quarters and the gate drivers are inverters, which at the slow corner take
     # about 0.25 ns less than a clkbuf_16 at the same load and leave sharper edges. Every path from the pin passes
     # the same number of them; with an odd number the root is a buffer, so that the registers see the rising edge.
     stages = 1 + sum(b["name"].startswith("clock_trunk_") for b in buffers) + 1 + 1
     for item in buffers:
-        item["cell"] = TRUNK_INVERTER
+        item.setdefault("cell", TRUNK_INVERTER)
     if stages % 2:
         buffers[0]["cell"] = TRUNK_BUFFER
     for tap in taps:
@@ -236,9 +265,9 @@ def main():
     for tap in taps:
         for sink in tap["sinks"]:
             lines.append(f"    {{{{{sink['instance']}}} {sink['pin']} {tap['name']}}}")
-    for quarter, group in enumerate(gates):
+    for name, group in unit_drivers:
         for sink in group:
-            lines.append(f"    {{{{{sink['instance']}}} {sink['pin']} clock_gates_{quarter}}}")
+            lines.append(f"    {{{{{sink['instance']}}} {sink['pin']} {name}}}")
     lines.append("}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 
@@ -246,8 +275,8 @@ def main():
         "buffers": [{"name": b["name"], "cell": b["cell"], "at": b["at"], "parent": b["parent"]} for b in buffers],
         "taps": [{"name": t["name"], "sinks": len(t["sinks"]), "macros": sum(s["kind"] == "macro" for s in t["sinks"])}
                  for t in taps],
-        "gates": [{"instance": sink["instance"], "parent": f"clock_gates_{quarter}", "registers": sink["weight"]}
-                  for quarter, group in enumerate(gates) for sink in group],
+        "gates": [{"instance": sink["instance"], "parent": name, "registers": sink["weight"]}
+                  for name, group in unit_drivers for sink in group],
         "moves": moves,
         "rx": [{"name": b["name"], "at": b["at"], "parent": b["parent"], "sinks": len(b.get("sinks", []))}
                for b in rx_buffers],

@@ -6,7 +6,8 @@ source flow/clock_report.tcl
 source flow/clock_balance.tcl
 set out build/flow/cts
 
-read_db build/flow/place/$top.odb
+# A release's own script can start the trees from another stage (cts_start)
+read_db [expr {[info exists cts_start] ? $cts_start : "build/flow/place/$top.odb"}]
 read_sdc $func_sdc
 source $rc_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -146,10 +147,14 @@ detailed_placement
 # clk_ctl from its port. A clock gate drives its unit's leaves as a tap buffer does, so it gets the
 # strongest gate cell, and inverters in the leaves' trees save about a tenth of their delay.
 set gated_nets {}
+# A release's own script can have a gate drive a bank of up to gate_direct_loads registers itself, as a leaf
+# buffer would.
 foreach inst [$block getInsts] {
     if {[string match *dlclkp* [[$inst getMaster] getName]]} {
         replace_cell [$inst getName] sky130_fd_sc_hd__sdlclkp_4
-        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+        set net [[$inst findITerm GCLK] getNet]
+        if {[info exists gate_direct_loads] && [llength [$net getITerms]] - 1 <= $gate_direct_loads} continue
+        lappend gated_nets [$net getName]
     }
 }
 set leaf_cells {

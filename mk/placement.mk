@@ -1,9 +1,10 @@
-# The current RTL (release 1.4's) through release 1.3's layout flow up to the stitched scan chains, with the checks
-# that CI runs on it. Release 1.4's own layout is an ECO on 1.3's routed layout (mk/release_1_4.mk), and release
-# 1.3's layout is rebuilt from its release commit (make release-1.3).
+# The current RTL (release 1.5's) up to the stitched scan chains, with the checks that CI runs on it. These are the
+# first stages of release 1.5's layout (mk/release_1_5.mk), which go on from the stitched database in the same folder.
 
-RP := build/placement
+RP := build/1_5
 FP := $(RP)/build/flow
+PLACEMENT_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_1_5.json"))["files"]))')
+PLACEMENT_COMMON := $(R13_COMMON)
 
 .PHONY: flow-placement checks-placement early-placement equivalence-placement check-floorplan-placement \
 	gate-check-placement ci-flow
@@ -12,16 +13,17 @@ flow-placement: $(FP)/stitch/$(TOP).odb
 
 $(RP)/.root:
 	mkdir -p $(FP)
-	for link in flow flow_1_2 flow_1_3 constraints scripts; do ln -sfn $(CURDIR)/$$link $(RP)/$$link; done
+	for link in flow flow_1_2 flow_1_3 flow_1_4 flow_1_5 constraints scripts; do ln -sfn $(CURDIR)/$$link $(RP)/$$link; done
 	ln -sfn $(abspath $(VIEWS)) $(FP)/views
 	touch $@
 
 # Synthesis with inferred clock gates, each REVISION bit made its tie cell
-$(FP)/synth/$(TOP).v: $(RP)/.root $(R14_SOURCES) $(VIEWS)/.done $(call content,$(filter-out build/%,$(R14_RTL_FILES)) \
-		design_1_4.json constraints/$(TOP).func.sdc tools/synth_1_4.tcl flow_1_4/revision_ties.py $(R13_COMMON))
+$(FP)/synth/$(TOP).v: $(RP)/.root $(filter build/%,$(PLACEMENT_RTL_FILES)) $(VIEWS)/.done \
+		$(call content,$(filter-out build/%,$(PLACEMENT_RTL_FILES)) design_1_5.json constraints/$(TOP).func.sdc \
+		tools/synth_1_5.tcl flow_1_4/revision_ties.py $(PLACEMENT_COMMON))
 	rm -rf $(FP)/synth
 	mkdir -p $(FP)/synth
-	$(call synthesize_1_4,$(FP)/synth,$(R14_RTL_FILES),$(ACS_COUNT),$(FP)/synth/synth.log)
+	$(call synthesize_1_5,$(FP)/synth,$(PLACEMENT_RTL_FILES),$(ACS_COUNT),$(FP)/synth/synth.log)
 	mv $(FP)/synth/$(TOP).v $(FP)/synth/$(TOP).boxes.v
 	python3 flow_1_4/revision_ties.py $(FP)/synth/$(TOP).boxes.v --out $@
 	python3 flow_1_4/revision_ties.py --in-place $(FP)/synth/hints/*.v $(FP)/synth/stages/*.v
@@ -40,17 +42,17 @@ $(FP)/floorplan/plan.tcl: $(FP)/synth/$(TOP).v $(call content,flow/floorplan.py 
 		sys.exit(0 if plan == ref else "the floorplan differs from release 1.0'"'"'s")' \
 		$(FP)/floorplan/plan.json flow_1_3/floorplan_1_0.json
 
-$(FP)/floorplan/$(TOP).odb: $(FP)/floorplan/plan.tcl $(call content,flow/floorplan.tcl flow/pdn.tcl $(SDC) $(R13_COMMON))
+$(FP)/floorplan/$(TOP).odb: $(FP)/floorplan/plan.tcl $(call content,flow/floorplan.tcl flow/pdn.tcl $(SDC) $(PLACEMENT_COMMON))
 	$(call pnr_in,$(RP),flow/floorplan.tcl,$(FP)/floorplan/floorplan.log)
 
 # Scan flops, and every inferred gate's test enable on scan_en
-$(FP)/scan/$(TOP).odb: $(FP)/floorplan/$(TOP).odb $(call content,flow/scan_swap.tcl flow_1_2/gate_test_enable.tcl $(R13_COMMON))
+$(FP)/scan/$(TOP).odb: $(FP)/floorplan/$(TOP).odb $(call content,flow/scan_swap.tcl flow_1_2/gate_test_enable.tcl $(PLACEMENT_COMMON))
 	mkdir -p $(FP)/scan
 	$(call pnr_in,$(RP),flow/scan_swap.tcl,$(FP)/scan/scan.log)
 	$(call pnr_in,$(RP),flow_1_2/gate_test_enable.tcl,$(FP)/scan/gate_test_enable.log)
 	cat $(FP)/scan/gate_test_enable.txt
 
-$(FP)/gplace/$(TOP).odb: $(FP)/scan/$(TOP).odb $(call content,flow/global_place.tcl flow/clock_trace.tcl $(SDC) $(R13_COMMON))
+$(FP)/gplace/$(TOP).odb: $(FP)/scan/$(TOP).odb $(call content,flow/global_place.tcl flow/clock_trace.tcl $(SDC) $(PLACEMENT_COMMON))
 	mkdir -p $(FP)/gplace
 	$(call pnr_in,$(RP),flow/global_place.tcl,$(FP)/gplace/gplace.log)
 
@@ -60,7 +62,7 @@ $(FP)/stitch/chains.tcl: $(FP)/gplace/$(TOP).odb $(call content,flow/scan_chains
 		--plan $(FP)/floorplan/plan.json --chains 8 --cluster 200 --fanout 24 \
 		--leaf-cell sky130_fd_sc_hd__buf_4 --trunk-cell sky130_fd_sc_hd__buf_8 --tcl $@ --json $(FP)/stitch/chains.json
 
-$(FP)/stitch/$(TOP).odb: $(FP)/stitch/chains.tcl $(call content,flow/stitch.tcl $(R13_COMMON))
+$(FP)/stitch/$(TOP).odb: $(FP)/stitch/chains.tcl $(call content,flow/stitch.tcl $(PLACEMENT_COMMON))
 	$(call pnr_in,$(RP),flow/stitch.tcl,$(FP)/stitch/stitch.log)
 
 # Checks of the flow through placement: constraints in both modes, the early sign-off, equivalence of the stitched
@@ -74,12 +76,12 @@ checks-placement: $(FP)/stitch/$(TOP).odb $(call content,flow/checks.tcl)
 	done
 
 early-placement: $(FP)/stitch/$(TOP).odb
-	signoff run signoff/$(TOP)_1_4.toml --early $(FP)/stitch/$(TOP).def --out build/signoff/early_placement
+	signoff run signoff/$(TOP)_1_5.toml --early $(FP)/stitch/$(TOP).def --out build/signoff/early_placement
 
 equivalence-placement: $(FP)/stitch/$(TOP).odb $(call content,tools/equivalence_inputs.py)
 	rm -rf $(FP)/eq
 	mkdir -p $(FP)/eq
-	$(call reference,$(FP)/eq/ref.v,$(R14_RTL_FILES),$(ACS_COUNT),$(FP)/eq/reference.log)
+	$(call reference,$(FP)/eq/ref.v,$(PLACEMENT_RTL_FILES),$(ACS_COUNT),$(FP)/eq/reference.log)
 	python3 tools/equivalence_inputs.py --netlist $(FP)/stitch/$(TOP).v --folder $(FP) --inputs eq \
 		--stages synth/hints --lib $(SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $$(realpath $(lib))) \
 		--clock clk_core --clock clk_ctl --clock rx_clk --threads $(THREADS)
