@@ -30,18 +30,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1r
 # Scan ports
 set scan_outside [at_mean_arrival scan_clk]
 set scan_budget [expr {0.40 * 40.0}]
-set_input_delay {*}$scan_outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$scan_outside -max $scan_budget $scan_inputs
+set_input_delay {*}$scan_outside -min 0 $scan_inputs
 set_output_delay {*}$scan_outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
-
-# Scan enable
-# scan_en is set a full scan period before the first shift edge and held through the whole shift (the scan
-# shift testbench asserts it), so in this mode it is a static select: its paths to every scan flop, in all
-# three clock trees, are bounded by one core period and have no hold check. Timing it as a clocked port would
-# tie the short rx tree to the long core tree.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
 
 # Functional ports
 # The tester holds the functional inputs and masks the functional outputs while it shifts (the scan shift

@@ -38,14 +38,14 @@ foreach query $::unmatched {
 source $rc_settings
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -multiple_clock -loops \
     -generated_clocks > $out/$mode.setup.rpt
-# In shift mode scan_en and the functional ports are static and bounded by set_max_delay alone, so ports without
-# a delay and endpoints reached only from them are expected there: the scan enable pins and the rx capture flops,
-# whose data comes straight from the lanes. Everything else is a fault in both modes.
+# In shift mode the functional ports are static and bounded by set_max_delay alone, so ports without a delay and
+# endpoints reached only from them are expected there: the rx capture flops, whose data comes straight from the
+# lanes. Everything else is a fault in both modes, the scan ports and scan_en's loads included.
 proc expected_in_shift {kind name} {
     switch $kind {
-        input { return [expr {![string match scan_in* $name]}] }
+        input { return [expr {![string match scan_in* $name] && $name ne "scan_en"}] }
         output { return [expr {![string match scan_out* $name]}] }
-        endpoint { return [expr {[string match */SCE $name] || [string match {u_capture.*/D} $name]}] }
+        endpoint { return [string match {u_capture.*/D} $name] }
     }
     return 0
 }
