@@ -74,9 +74,10 @@ set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # Resets
-# rst_core_n and rst_ctl_n only reach two-flop synchronizers in clk_ctl and rst_rx_n the asynchronous clears
-# of the rx reset synchronizer. Each starts on the clock it is synchronized to, its delay is bounded to one
-# core period, and hold does not apply to an input with no clock relation.
+# With test_mode low, rst_core_n and rst_ctl_n reach only the first stages of their two-flop synchronizers in
+# clk_ctl, and rst_rx_n only the asynchronous clears of the rx reset synchronizer. Each starts on the clock it
+# is synchronized to, its delay is bounded to one core period, and hold does not apply to an input with no
+# clock relation.
 set_input_delay -clock clk_ctl 0 [get_ports {rst_core_n rst_ctl_n}]
 set_input_delay -clock rx_clk 0 [get_ports rst_rx_n]
 set reset_inputs [get_ports {rst_core_n rst_ctl_n rst_rx_n}]

@@ -70,6 +70,63 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
+# Reset pins
+# With test_mode low, rst_core_n and rst_ctl_n must reach nothing but the first stage of their clk_ctl
+# synchronizers, and rst_rx_n nothing but the clears of the rx reset synchronizer. A path may also stop at a
+# gate input whose arcs case analysis disables, as in the test-mode bypass. Any other endpoint is a fault, and
+# so is a pin that reaches no synchronizer at all.
+if {$mode eq "func"} {
+    set reset_loads {
+        rst_core_n {{u_csr.u_core_reset_sync.stage1*/D}}
+        rst_ctl_n {{u_csr.u_ctl_reset_sync.stage1*/D}}
+        rst_rx_n {{u_rx_reset_sync.stage1*/RESET_B} {u_rx_reset_sync.stage2*/RESET_B}}
+    }
+    set held {}
+    with_output_to_variable disabled { report_disabled_edges }
+    foreach line [split $disabled \n] {
+        if {[regexp {^(\S+) (\S+) \S+ constant} $line -> inst pin] && ![string match */* $inst]} {
+            dict set held $inst/$pin 1
+        }
+    }
+    set file [open $out/$mode.resets.rpt w]
+    foreach {port allowed} $reset_loads {
+        set ends {}
+        foreach path [find_timing_paths -from [get_ports $port] -path_delay max -unconstrained \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            lappend ends [get_full_name [get_property $path endpoint]]
+        }
+        set ends [lsort -unique $ends]
+        puts $file "$port: [llength $ends] endpoints"
+        set synchronized 0
+        set stray 0
+        foreach name $ends {
+            set known 0
+            foreach pattern $allowed {
+                if {[string match $pattern $name]} { set known 1 }
+            }
+            if {$known} {
+                puts $file "  $name"
+                incr synchronized
+            } elseif {[dict exists $held $name]} {
+                puts $file "  $name (held by case analysis)"
+            } else {
+                puts $file "  $name (not a synchronizer stage)"
+                incr stray
+                if {$stray <= 20} {
+                    lappend faults "reset $port reaches $name"
+                }
+            }
+        }
+        if {$stray > 20} {
+            lappend faults "reset $port reaches [expr {$stray - 20}] more endpoints (see $out/$mode.resets.rpt)"
+        }
+        if {!$synchronized} {
+            lappend faults "reset $port reaches none of its synchronizer stages"
+        }
+    }
+    close $file
+}
+
 # Unclocked registers
 # Port 1 of an SRAM that only uses port 0 has its clock tied low, as the plan says, and so has every spare flop
 # (a top-level instance named spare_*); those pins are listed in the report and are no fault here. Any other

@@ -106,9 +106,17 @@ module crx_csr (
     .q   (core_reset_n_sync)
   );
 
-  assign ctl_rst = test_mode ? ~rst_ctl_n : ~ctl_reset_n_sync;
-  assign core_request_reset = test_mode ? ~rst_core_n : ~core_reset_n_sync;
-  assign core_rst = test_mode ? ~rst_core_n : core_rst_q;
+  // Each pin enters the bypass only through a kept term that test_mode gates. Written as a plain select,
+  // synthesis may add the consensus term (pin and functional side), which leaves the pin a live path into
+  // the reset logic while test_mode is low.
+  (* keep *) logic ctl_reset_forced;
+  (* keep *) logic core_reset_forced;
+
+  assign ctl_reset_forced = test_mode & ~rst_ctl_n;
+  assign core_reset_forced = test_mode & ~rst_core_n;
+  assign ctl_rst = ctl_reset_forced | (~test_mode & ~ctl_reset_n_sync);
+  assign core_request_reset = core_reset_forced | (~test_mode & ~core_reset_n_sync);
+  assign core_rst = core_reset_forced | (~test_mode & core_rst_q);
 
   // Slave state
   slave_state_t   state;

@@ -19,7 +19,11 @@ module crx_reset_sync (
     end
   end
 
-  // The tester drives the pin directly in test mode
-  assign rst_n = test_mode ? arst_n : stage2;
+  // The tester drives the pin directly in test mode. The pin's term is kept apart, so that synthesis cannot
+  // add a consensus term that reaches rst_n while test_mode is low.
+  (* keep *) logic test_release;
+
+  assign test_release = test_mode & arst_n;
+  assign rst_n = test_release | (~test_mode & stage2);
 
 endmodule

@@ -95,15 +95,6 @@ from = ["rst_ctl_n", "rst_core_n"]
 to = ["u_csr.u_ctl_reset_sync.stage1", "u_csr.u_core_reset_sync.stage1"]
 reason = "outside pins sampled by two-flop synchronizers in clk_ctl with no asynchronous clear; test_mode's bypass is off in this mode"
 
-# Synthesis built the test-mode bypass of the core reset with a consensus term, so the pin has a structural path
-# into clk_core logic that is logically redundant while test_mode is 0. The RTL passes the pin only to its clk_ctl
-# synchronizer in that mode, and the equivalence and rtl checks prove the netlist equal to the RTL.
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rst_core_n"]
-reason = "redundant consensus term of the test-mode reset bypass: with test_mode 0 the pin reaches only its synchronizer, as the RTL shows and the equivalence checks prove"
-
 # Structure
 [[allow]]
 what = "latch"
