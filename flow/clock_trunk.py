@@ -12,7 +12,7 @@ TRUNK_INVERTER = "sky130_fd_sc_hd__clkinv_16"
 TRUNK_BUFFER = "sky130_fd_sc_hd__clkbuf_16"
 TAP_CELL = "sky130_fd_sc_hd__clkbuf_16"
 UNIT_GROUP_CELL = "sky130_fd_sc_hd__clkbuf_16"
-UNIT_GROUP_SIZE = 8
+UNIT_GROUP_SIZE = 16
 MACRO_CLEARANCE = 12.0
 PIN_INSET = 12.0
 
@@ -198,7 +198,7 @@ def main():
         parent = f"clock_trunk_{index}"
     for side, point in zip(("west", "east"), halves):
         buffers.append({"name": f"clock_centre_{side}", "at": point, "parent": parent})
-    # A quarter's unit gates hang on drivers of up to eight gates each. Once the detectors' gates were copied by
+    # A quarter's unit gates hang on drivers of up to sixteen gates each. Once the detectors' gates were copied by
     # the place of their registers, one driver beside the quarter had 66 gates across it, and its 0.5 ns slew
     # made each gate 0.2 ns slower as well, so a quarter with more gates than one group gets an inverter at
     # their centroid on the half, which drives a buffer for each group.
