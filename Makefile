@@ -38,8 +38,8 @@ SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 .PHONY: all
 .DEFAULT_GOAL := all
 
-# Release 1.4's layout and hand-off views; make signoff adds the sign-off run and the project's checks
-all: layout-1.4 handoff-1.4
+# Release 1.5's layout and hand-off views; make signoff adds the sign-off run and the project's checks
+all: layout-1.5 handoff-1.5
 
 # SRAM views
 $(VIEWS)/.done: $(call content,flow/macro_views.py)
@@ -235,10 +235,10 @@ ci-bench: sources-1.4
 	signoff run signoff/$(TOP)_1_4.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci
 	$(MAKE) units-1.4 assertion-faults-1.4 rtl-equivalence-1.4 THREADS=4
 
-# Sign-off of the current release, 1.4. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Sign-off of the current release, 1.5. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-1.4
+signoff: signoff-1.5
 
 .PHONY: cases model-test bench bench-quality ci ci-bench signoff
 
