@@ -7,6 +7,8 @@ import sys
 from pathlib import Path
 
 ARRANGEMENTS = 7
+ENABLE_COLUMNS = ("before_rise_ns", "before_rise_endpoint", "after_rise_ns", "after_rise_endpoint",
+                  "before_fall_ns", "before_fall_endpoint", "after_fall_ns", "after_fall_endpoint")
 
 
 def read_table(path):
@@ -17,6 +19,13 @@ def read_table(path):
     lines = path.read_text().splitlines()
     if not lines or not lines[-1].startswith("# end "):
         raise ValueError(f"{path} is cut short")
+    enable = [line.split("\t")[1:] for line in lines[:-1] if line.startswith("# scan_en\t")]
+    if len(enable) != 1 or len(enable[0]) != 8:
+        raise ValueError(f"{path}: no scan_en line, or a malformed one")
+    enable = dict(zip(ENABLE_COLUMNS, enable[0]))
+    for key in ENABLE_COLUMNS[::2]:
+        enable[key] = float(enable[key])
+    lines = [line for line in lines if not line.startswith("# scan_en\t")]
     rows = list(csv.DictReader(lines[:-1], delimiter="\t"))
     for row in rows:
         if None in row or None in row.values():
@@ -27,7 +36,7 @@ def read_table(path):
     count = int(lines[-1].split()[2])
     if count != len(rows) or count != ARRANGEMENTS:
         raise ValueError(f"{path}: {len(rows)} rows, {count} announced, {ARRANGEMENTS} expected")
-    return rows, lines[-1][len("# end "):]
+    return rows, enable, lines[-1][len("# end "):]
 
 
 def main():
@@ -47,14 +56,16 @@ def main():
                  f" {'link_setup':>10} {'link_hold':>9}  result  worst hold endpoint")
     misses = []
     inputs = []
+    enables = []
     for text in args.corner:
         corner, path = text.split("=", 1)
         try:
-            rows, closing = read_table(path)
+            rows, enable, closing = read_table(path)
         except ValueError as error:
             misses.append(f"{corner}: {error}")
             continue
         inputs.append(closing)
+        enables.append((corner, enable))
         for row in rows:
             good = min(row["setup_slack_ns"], row["hold_slack_ns"], row["link_setup_slack_ns"],
                        row["link_hold_slack_ns"]) >= 0.0
@@ -66,6 +77,17 @@ def main():
                          f"{row['setup_slack_ns']:>9.3f} {row['hold_slack_ns']:>9.3f} {row['link_setup_slack_ns']:>10.3f}"
                          f" {row['link_hold_slack_ns']:>9.3f}  {'pass' if good else 'FAIL':<6}"
                          f"  {row['hold_endpoint']}")
+    # scan_en with the pins in step
+    lines += ["", "scan_en against the scan clock's edges at the clock pins, with the pins in step: how long before each",
+              "edge it must settle at its pin and how long after it must stay (a negative figure asks nothing).", "",
+              f"{'corner':<14} {'before_rise':>11} {'after_rise':>10} {'before_fall':>11} {'after_fall':>10}  "
+              "worst endpoints (before and after a rising edge, before a falling one)"]
+    for corner, enable in enables:
+        lines.append(f"{corner:<14} {enable['before_rise_ns']:>11.3f} {enable['after_rise_ns']:>10.3f} "
+                     f"{enable['before_fall_ns']:>11.3f} {enable['after_fall_ns']:>10.3f}  "
+                     f"{enable['before_rise_endpoint']}, {enable['after_rise_endpoint']}, "
+                     f"{enable['before_fall_endpoint']}")
+
     lines += ["", "Inputs:"] + [f"  {text}" for text in inputs]
     lines += [f"FAIL: {miss}" for miss in misses]
     lines.append(f"shift skew: {'FAIL' if misses else 'PASS'}")

@@ -52,11 +52,15 @@ if {![llength $flops] || ![llength $latches] || ![llength $outputs]} {
 }
 set ends [concat $flops $latches $outputs]
 
-# The links between domains: the scan data pin after each lockup latch. The latch is held by the launching
-# domain, so its own data pin is timed within one domain.
+# The links between domains: the scan data pin after each lockup latch, traced through the buffers that repair may
+# put between them. The latch is held by the launching domain, so its own data pin is timed within one domain.
 set links {}
-foreach pin [get_pins scan_lockup_*/Q] {
-    lappend links {*}[get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+foreach path [find_timing_paths -from [get_pins scan_lockup_*/Q] -path_delay max -group_path_count 1000 \
+        -endpoint_path_count 1] {
+    lappend links [get_property $path endpoint]
+}
+if {[llength $links] != [llength $latches]} {
+    error "[llength $links] scan data pins after [llength $latches] lockup latches"
 }
 
 # Worst slack over the scan endpoints, with the endpoint. A check with no path at all cannot be judged.
@@ -91,6 +95,44 @@ foreach late {{0 0 0} {0 1 0} {0 -1 0} {0 0 1} {0 0 -1} {0 1 1} {0 -1 -1}} {
         $link_setup $link_hold]
     incr count
 }
+
+# scan_en against the edges at the clock pins
+# With the pins in step again, scan_en is launched with no delay at each edge of the scan clock. The setup slack to
+# the next edge of each kind gives how long before that edge scan_en must settle at its pin, and the hold slack
+# after an edge, negated, how long it must stay.
+foreach port {clk_core clk_ctl rx_clk} {
+    set_clock_latency -source 0 [get_ports $port]
+}
+set enable [get_ports scan_en]
+set_input_delay -clock scan_clk 0 $enable
+set_input_delay -clock scan_clk -clock_fall 0 -add_delay $enable
+set enable_net [get_nets -of_objects $enable]
+set period [get_property [get_clocks scan_clk] period]
+
+proc enable_worst {launch capture delay} {
+    set clock [get_clocks scan_clk]
+    set paths [find_timing_paths -${launch}_from $clock -through $::enable_net -${capture}_to $clock \
+        -path_delay $delay -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+    set best ""
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$best eq "" || $slack < [lindex $best 0]} {
+            set best [list $slack [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    if {$best eq ""} {
+        error "no $delay path from scan_en launched on the $launch edge to a $capture edge"
+    }
+    return $best
+}
+
+lassign [enable_worst rise rise max] rise_setup rise_setup_end
+lassign [enable_worst rise fall max] fall_setup fall_setup_end
+lassign [enable_worst rise rise min] rise_hold rise_hold_end
+lassign [enable_worst fall fall min] fall_hold fall_hold_end
+puts $file [format "# scan_en\t%.4f\t%s\t%.4f\t%s\t%.4f\t%s\t%.4f\t%s" \
+    [expr {$period - $rise_setup}] $rise_setup_end [expr {-$rise_hold}] $rise_hold_end \
+    [expr {$period / 2.0 - $fall_setup}] $fall_setup_end [expr {-$fall_hold}] $fall_hold_end]
 puts $file "# end $count arrangements, $corner, [llength $flops] scan data pins, [llength $latches] lockup latches,\
     [llength $links] scan data pins after them, [llength $outputs] scan outputs, $database, [expr {$spef ne "" ? "parasitics from $spef" : "parasitics estimated from placement"}]"
 close $file
