@@ -208,8 +208,38 @@ routed block with the shift constraints and ``clk_ctl``, ``rx_clk`` or both 10 n
 the scan data pins after the lockup latches keep at least 6.3 ns of setup and 10.1 ns of hold (``runs/shift_skew.txt``),
 and every other scan path keeps the slack it has with the pins in step.
 
-``scan_en`` must be set at least one scan period before the first shift edge and held through the shift, and the
-functional inputs must be held while shifting: the shift-mode constraints time them as static signals.
+``scan_en`` is held through the shift and is timed as an input of the scan clock. Around every change of
+``scan_en``, the assertion before the first shift edge as well as the deassertion after the last one, the SoC's
+scan controller must keep it steady at the block's pin from the setup time before to the hold time after each
+scan clock edge at each of the three clock pins. Falling edges count too, because the rx capture flops sample on
+them. The figures come from release 1.5's first routed layout with its extracted wires, the shift constraints'
+derates and uncertainty included, as the project's shift-skew check measures them (``runs/scan_enable_1_5.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge at a clock pin
+     - Setup before it, ss / tt / ff (ns)
+     - Hold after it, ss / tt / ff (ns)
+   * - Rising
+     - 7.4 / 4.1 / 2.7
+     - 2.2 / 1.3 / 0.9
+   * - Falling
+     - 4.7 / 2.7 / 1.8
+     - none
+
+With the clock pins in step this leaves, at ss, 2.2 to 15.3 ns after each rising edge and up to 12.6 ns after
+each falling edge. For example, a controller that launches ``scan_en`` on the falling edge of its scan clock and
+reaches the pin within 12 ns keeps to the rule. Where the SoC skews the clock pins, each pin's own edges count, so
+the skew narrows both windows.
+
+The specification gives ``scan_en`` the scan ports' budget instead, 40% of the scan period outside the block from
+its mean clock arrival, and the block misses it in two ways. The five falling-edge rx capture flops need
+``scan_en`` 4.7 ns ahead of the falling edge at ss, where the budget leaves 0.3 ns. The flops that ``scan_en``
+reaches are in all three clock trees, whose arrivals at ss lie 2.8 ns apart against a window of 1.2 ns. Until
+these are closed the SoC keeps to the rule above.
+
+The functional inputs must be held while shifting, since the shift-mode constraints time them as static signals.
 
 Timing at the boundary
 ----------------------
