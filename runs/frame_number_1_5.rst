@@ -76,19 +76,19 @@ and the scheduler bench::
 The check of a header after stale tail bits passes on 1.4, whose tail bits were still current. It fails on
 a copy of this RTL without the position clear (``header after stale tail bits: 17 beats missing on TID 0``).
 
-The project's testbench passes on this RTL. In a build of ec2256d alone all twelve runs end in BENCH PASS, and
-so they did in ``signoff run signoff/crx_top_1_5.toml --only lock,design,bench -j 2`` on the working tree
-(bench 17 of 17 items, bench_symbol_cycles 2367). A later working copy of the testbench with a case that
-aborts or disables each slot 8 to 160 cycles after its last beat reports on this RTL::
+The project's testbench passes on this RTL. In a build of ec2256d alone all twelve runs end in BENCH PASS.
+``signoff run signoff/crx_top_1_5.toml --only lock,design,bench -j 2`` on the working tree, whose testbench
+now has a case that aborts or disables each slot 8 to 160 cycles after its last beat, passes bench with 17 of
+17 items (bench_symbol_cycles 2435), and its disable run reports::
 
     frame number stepped for the frame end and for each abort or disable, at every delay after the last beat
 
-and on 1.4's ``crx_scheduler.sv`` and ``crx_frame_out.sv``, with everything else the same::
+A slightly earlier working copy of that testbench, built once with this RTL and once with 1.4's
+``crx_scheduler.sv`` and ``crx_frame_out.sv``, passes the disable run on the first and fails it on the
+second::
 
     BENCH FAIL at 7498.783 us: the frame number stepped once instead of twice after 10 commands
 
-Only the abort and the disable at 160 cycles stepped twice there. The registers run of that working copy
-failed on both RTLs alike (``no header beat of frame 0 on slot 3 before its abort was due``), so it is left to
-that copy.
+Only the abort and the disable at 160 cycles stepped twice there.
 
 Not checked: coverage, mutants and gate-level runs on this RTL.
