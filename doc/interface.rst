@@ -590,7 +590,11 @@ searches again. A command to a slot that is searching only steps its frame numbe
 and a command to a disabled slot has no effect. A slot is searching until its detector finds the
 LTF start, so a command while a frame's STF is on the air does not stop that frame from being
 received. The frame number in ``SLOT_STATUS`` steps on every disable, abort,
-header error and frame end, and for every enabled slot when the core sees an rx reset begin.
+header error and frame end, and for every enabled slot when the core sees an rx reset begin. A frame end
+steps it at the ``clk_core`` edge at which the frame's last data beat enters the output FIFO (or
+would have entered it, for a frame dropped at a full FIFO). The number has thus stepped before that
+beat is offered on the stream, and a disable, abort, header error or rx reset in the same cycle or
+later steps it once more.
 
 Bin power
 ~~~~~~~~~
