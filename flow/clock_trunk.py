@@ -13,6 +13,8 @@ TRUNK_BUFFER = "sky130_fd_sc_hd__clkbuf_16"
 TAP_CELL = "sky130_fd_sc_hd__clkbuf_16"
 UNIT_GROUP_CELL = "sky130_fd_sc_hd__clkbuf_16"
 UNIT_GROUP_SIZE = 16
+UNIT_GROUP_SPAN = 400.0
+UNIT_GROUPS_PER_ROOT = 12
 MACRO_CLEARANCE = 12.0
 PIN_INSET = 12.0
 
@@ -66,14 +68,31 @@ def centroid(sinks):
             sum(sink["y"] * sink["weight"] for sink in sinks) / total)
 
 
-def unit_groups(sinks, axis="x"):
-    """Unit gates halved by count along alternating axes until each group has at most UNIT_GROUP_SIZE."""
-    if len(sinks) <= UNIT_GROUP_SIZE:
+def unit_groups(sinks):
+    """Unit gates halved along the longer side of their box until each group has at most UNIT_GROUP_SIZE gates
+    within UNIT_GROUP_SPAN (half the perimeter of their box)."""
+    width = max(sink["x"] for sink in sinks) - min(sink["x"] for sink in sinks)
+    height = max(sink["y"] for sink in sinks) - min(sink["y"] for sink in sinks)
+    if len(sinks) < 2 or (len(sinks) <= UNIT_GROUP_SIZE and width + height <= UNIT_GROUP_SPAN):
         return [sinks]
+    axis = "x" if width >= height else "y"
     ordered = sorted(sinks, key=lambda sink: (sink[axis], sink["instance"]))
     half = len(ordered) // 2
-    other = "y" if axis == "x" else "x"
-    return unit_groups(ordered[:half], other) + unit_groups(ordered[half:], other)
+    return unit_groups(ordered[:half]) + unit_groups(ordered[half:])
+
+
+def regions(parts):
+    """Groups of unit gates halved by their centroids along the longer side until each region has at most
+    UNIT_GROUPS_PER_ROOT groups."""
+    if len(parts) <= UNIT_GROUPS_PER_ROOT:
+        return [parts]
+    points = [centroid(part) for part in parts]
+    width = max(x for x, _ in points) - min(x for x, _ in points)
+    height = max(y for _, y in points) - min(y for _, y in points)
+    axis = 0 if width >= height else 1
+    ordered = [part for _, part in sorted(zip(points, parts), key=lambda item: (item[0][axis], item[0]))]
+    half = len(ordered) // 2
+    return regions(ordered[:half]) + regions(ordered[half:])
 
 
 def middle(points):
@@ -198,28 +217,40 @@ def main():
         parent = f"clock_trunk_{index}"
     for side, point in zip(("west", "east"), halves):
         buffers.append({"name": f"clock_centre_{side}", "at": point, "parent": parent})
-    # A quarter's unit gates hang on drivers of up to sixteen gates each. Once the detectors' gates were copied by
-    # the place of their registers, one driver beside the quarter had 66 gates across it, and its 0.5 ns slew
-    # made each gate 0.2 ns slower as well, so a quarter with more gates than one group gets an inverter at
-    # their centroid on the half, which drives a buffer for each group.
+    # A quarter's unit gates hang on drivers of up to sixteen gates each within 400 um. Once the detectors' gates
+    # were copied by the place of their registers, one driver beside the quarter had 66 gates across it, and its
+    # 0.5 ns slew made each gate 0.2 ns slower as well, so a quarter with more gates than one group gets an
+    # inverter at their centroid on the half, which drives a buffer for each group. Groups by count alone took
+    # two gates from beyond the FFT's RAM into a group of the FFT's datapath gates, and the wire round the macro
+    # made that group 0.3 ns later than the others. An inverter drives at most twelve groups: with 22 the groups'
+    # buffers saw a slow edge and the FFT's gates behind them came 0.2 ns after the median.
+    # The unit gates' inverters of each half hang on an inverter of their own beside the half's centre, on the
+    # trunk's last stage, so that the centre drives its two quarters alone: with the gates' inverters on it too the
+    # centre drove six loads, and its slow edge made every tap 0.1 to 0.2 ns later.
+    for side, members in (("west", gates[0] + gates[1]), ("east", gates[2] + gates[3])):
+        if members:
+            buffers.append({"name": f"clock_centre_{side}_gates", "at": centroid(members), "parent": parent})
     unit_drivers = []
     for quarter, point in enumerate(quarter_points):
         half = "clock_centre_west" if quarter < 2 else "clock_centre_east"
         buffers.append({"name": f"clock_quarter_{quarter}", "at": point, "parent": half})
         if not gates[quarter]:
             continue
+        half = f"{half}_gates"
         parts = unit_groups(gates[quarter])
         if len(parts) == 1:
             name = f"clock_gates_{len(unit_drivers)}"
             buffers.append({"name": name, "at": centroid(gates[quarter]), "parent": half})
             unit_drivers.append((name, parts[0]))
             continue
-        root = f"clock_centre_gates_{quarter}"
-        buffers.append({"name": root, "at": centroid(gates[quarter]), "parent": half})
-        for part in parts:
-            name = f"clock_gates_{len(unit_drivers)}"
-            buffers.append({"name": name, "at": centroid(part), "parent": root, "cell": UNIT_GROUP_CELL})
-            unit_drivers.append((name, part))
+        shares = regions(parts)
+        for letter, share in zip("ABCDEFGH", shares):
+            root = f"clock_centre_gates_{quarter}{letter if len(shares) > 1 else ''}"
+            buffers.append({"name": root, "at": centroid([sink for part in share for sink in part]), "parent": half})
+            for part in share:
+                name = f"clock_gates_{len(unit_drivers)}"
+                buffers.append({"name": name, "at": centroid(part), "parent": root, "cell": UNIT_GROUP_CELL})
+                unit_drivers.append((name, part))
     # The trunk's stages down to the quarters and the gate drivers are inverters, which at the slow corner take
     # about 0.25 ns less than a clkbuf_16 at the same load and leave sharper edges. Every path from the pin passes
     # the same number of them; with an odd number the root is a buffer, so that the registers see the rising edge.
