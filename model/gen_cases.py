@@ -111,10 +111,10 @@ def case_sensitivity(air, random):
 
 
 def case_traffic(slots, bins=SPREAD_BINS, mcs_choice=(1, 2, 3), lengths=(10, 40),
-                 stagger=1300, snr=25, hcs_error=False, limit=None):
+                 stagger=1300, snr=25, hcs_error=False, limit=None, gap=(400, 900)):
     def build(air, random):
         traffic(air, random, slots, bins, air.samples, list(mcs_choice), lengths,
-                stagger, limit=limit)
+                stagger, gap=gap, limit=limit)
         if hcs_error:
             slot = slots[0]
             previous = max(f["end"] for f in air.frames if f["slot"] == slot)
@@ -126,6 +126,68 @@ def case_traffic(slots, bins=SPREAD_BINS, mcs_choice=(1, 2, 3), lengths=(10, 40)
         mask = sum(1 << s for s in slots)
         return {"bins": bins, "mask": mask, "snr": snr}
     return build
+
+
+# Release 1.5's cases: frames at 150 LSB over 2 LSB of noise, or at 300 LSB at 10 dB in the slot's own band
+QUIET_AMPLITUDE = 150.0
+QUIET_SIGMA = 2.0
+SIGN_AMPLITUDE = 300.0
+SIGN_OFFSET = 40e3
+LATE_OFFSET = -20e3
+
+
+def slot_noise_sigma(amplitude, snr_db):
+    """Noise over 9.6 MHz for an SNR measured in the 1.3333 MHz of a slot's samples."""
+    return amplitude * math.sqrt(10 ** (-snr_db / 10) * model.INPUT_RATE / model.SYMBOL_RATE)
+
+
+def add_planned(air, random, plan, amplitude, offset=None):
+    for slot, channel, start, mcs, length in plan:
+        psdu = random.integers(0, 256, length).astype(np.uint8).tobytes()
+        carrier = random.uniform(-20e3, 20e3) if offset is None else offset
+        air.add_frame(slot, channel, start, psdu, mcs, int(random.integers(0, 4)), amplitude, carrier)
+
+
+def case_quiet_slot(air, random):
+    # A first round on the even bins, then slot 1 stays quiet on bin 1 while bins 7, 5 and 3 start frames
+    first = [(slot, EVEN_BINS[slot], 600 + 700 * slot, 3, 4) for slot in range(4)]
+    add_planned(air, random, first, QUIET_AMPLITUDE)
+    second = [(0, 7, 24421, 3, 3), (2, 5, 24421, 2, 27), (3, 3, 24535, 3, 27), (1, 1, 25586, 0, 6)]
+    add_planned(air, random, second, QUIET_AMPLITUDE)
+    return {"bins": [7, 1, 5, 3], "mask": 0xF, "snr": None, "sigma": QUIET_SIGMA}
+
+
+def case_sign_change(air, random):
+    for count in range(2):
+        psdu = random.integers(0, 256, 4).astype(np.uint8).tobytes()
+        offset = SIGN_OFFSET if random.integers(0, 2) else -SIGN_OFFSET
+        air.add_frame(0, SPREAD_BINS[0], 600 + 2 * MILLISECOND * count, psdu, 0, int(random.integers(0, 4)),
+                      SIGN_AMPLITUDE, offset)
+    return {"bins": SPREAD_BINS, "mask": 0x1, "snr": None,
+            "sigma": slot_noise_sigma(SIGN_AMPLITUDE, 10)}
+
+
+def case_late_search(air, random):
+    # The bench enables slot 3 only after the first frame's sign change
+    add_planned(air, random, [(3, 7, 600, 2, 55)], QUIET_AMPLITUDE, LATE_OFFSET)
+    previous = air.frames[-1]["end"]
+    add_planned(air, random, [(3, 7, previous + 1500, 3, 20)], QUIET_AMPLITUDE, LATE_OFFSET)
+    return {"bins": SPREAD_BINS, "mask": 0xF, "snr": None, "sigma": QUIET_SIGMA}
+
+
+# Starts of the rearm_hold case's frames, in 9.6 Msps samples. Each is set to within a few samples so that a
+# sample for the slot arrives while the detector completes its search, and the detector holds it while it sleeps.
+REARM_STARTS = [600, 13136, 25629, 38100]
+
+
+def case_rearm_hold(air, random):
+    # A frame whose header check fails, frames that the bench aborts soon after their header beat, and a clean one
+    plan = [(3, 8, True), (3, 8, False), (3, 8, False), (3, 12, False)]
+    for start, (mcs, length, corrupt) in zip(REARM_STARTS, plan):
+        psdu = random.integers(0, 256, length).astype(np.uint8).tobytes()
+        air.add_frame(3, 7, start, psdu, mcs, int(random.integers(0, 4)), AMPLITUDE,
+                      random.uniform(-20e3, 20e3), corrupt_hcs=corrupt)
+    return {"bins": SPREAD_BINS, "mask": 0x8, "snr": 25}
 
 
 CASES = [
@@ -142,6 +204,12 @@ CASES = [
                                     hcs_error=True, limit=1)),
     ("shift", 1.8, case_traffic([0], mcs_choice=(3,), lengths=(12, 12), limit=1)),
     ("sensitivity", 6.0, case_sensitivity),
+    ("frame_number", 4.6, case_traffic(range(4), mcs_choice=(3,), lengths=(4, 4), stagger=1000, limit=3,
+                                       gap=(1500, 1500))),
+    ("quiet_slot", 4.5, case_quiet_slot, (7001, 12001)),
+    ("sign_change", 3.8, case_sign_change),
+    ("late_search", 4.0, case_late_search, (7402, 12402)),
+    ("rearm_hold", 5.5, case_rearm_hold),
 ]
 
 
@@ -162,21 +230,30 @@ def check_decoding(name, air, bins_i, bins_q, settings):
     for slot in range(4):
         if not settings["mask"] >> slot & 1:
             continue
-        sent = [f for f in air.frames if f["slot"] == slot]
-        found = model.receive(bins_i, bins_q, settings["bins"][slot])
-        good = [(f["mcs"], f["psdu"]) for f in found if f["ok"]]
-        expected = [(f["mcs"], f["psdu"]) for f in sent if not f["hcs_error"]]
-        errors = sum(1 for f in found if not f["ok"])
-        expected_errors = sum(1 for f in sent if f["hcs_error"])
-        if good != expected or errors != expected_errors:
-            raise RuntimeError(f"{name}: slot {slot} decoded {len(good)} good and {errors} bad "
-                               f"frames, expected {len(expected)} and {expected_errors}")
+        channels = sorted({f["channel"] for f in air.frames if f["slot"] == slot} or {settings["bins"][slot]})
+        for channel in channels:
+            sent = [f for f in air.frames if f["slot"] == slot and f["channel"] == channel]
+
+            # A slot that moves to another bin is checked on each bin only while it is there
+            first, last = 0, len(bins_i)
+            if len(channels) > 1:
+                first = max(0, min(f["start"] for f in sent) - 600) // 4
+                last = (max(f["end"] for f in sent) + 1200) // 4
+            found = model.receive(bins_i[first:last], bins_q[first:last], channel)
+            good = [(f["mcs"], f["psdu"]) for f in found if f["ok"]]
+            expected = [(f["mcs"], f["psdu"]) for f in sent if not f["hcs_error"]]
+            errors = sum(1 for f in found if not f["ok"])
+            expected_errors = sum(1 for f in sent if f["hcs_error"])
+            if good != expected or errors != expected_errors:
+                raise RuntimeError(f"{name}: slot {slot} decoded {len(good)} good and {errors} bad "
+                                   f"frames on bin {channel}, expected {len(expected)} and {expected_errors}")
 
 
-def write_case(root, index, name, milliseconds, build):
-    random = np.random.default_rng(1000 + index)
+def write_case(root, index, name, milliseconds, build, seeds=None):
+    frame_seed, noise_seed = seeds or (1000 + index, 2000 + index)
+    random = np.random.default_rng(frame_seed)
     samples = int(round(milliseconds * MILLISECOND))
-    air = model.Air(samples, 2000 + index)
+    air = model.Air(samples, noise_seed)
     settings = build(air, random)
     if "quiet" in settings:
         add_noise_from(air, 0, model.noise_sigma(AMPLITUDE, settings["quiet"][1]))
@@ -223,10 +300,10 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*")
     args = parser.parse_args()
-    for index, (name, milliseconds, build) in enumerate(CASES):
+    for index, (name, milliseconds, build, *seeds) in enumerate(CASES):
         if args.only and name not in args.only:
             continue
-        samples, packets, periods = write_case(args.out, index, name, milliseconds, build)
+        samples, packets, periods = write_case(args.out, index, name, milliseconds, build, *seeds)
         print(f"{name:12s} {samples:7d} samples  {packets:3d} frames  {periods:3d} periods")
     return 0
 
