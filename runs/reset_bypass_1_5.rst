@@ -46,6 +46,7 @@ Layout checks, func, reset pins   FAIL, 21 faults: rst_core_n    clean, 2 endpoi
 Sign-off crossings                FAIL, 1,498 unlisted           PASS, 10 of 10               PASS, 10 of 10
                                   crossings from rst_core_n
 Equivalence with the RTL          -                              EQUIVALENT (exit 0)          -
+Sign-off rtl (``--only rtl``)     -                              PASS, 7 of 7                 -
 ================================= ============================== ============================ ===========================
 
 From the layout checks' report on the 1.5 routed layout::
@@ -70,8 +71,11 @@ and from sign-off on the old layout::
 Not checked
 -----------
 
-The equivalence was proved on the stitched netlist of the placement flow, not on the routed one, and sign-off's
-equiv and rtl checks were not run on a 1.5 layout. The bench, the gate-level simulations and the four-state reset
-check were not run again for this change, whose function is the same. Sign-off's timing of the 1.5 layout
+The equivalence and sign-off's rtl check ran on the stitched netlist of the placement flow, not on the routed
+one, and the rtl check rests 743 of its 36,345 compare points on random cycles, as its note says. Sign-off's equiv
+check was not run. The four-state reset check passes on the RTL and on the new
+synthesized netlist, and the scan shift simulation of the stitched netlist passes its two required cases (pins in
+step, and the SoC's skew). The bench and the gate-level simulations were not run again for this change, whose
+function is the same. Sign-off's timing of the 1.5 layout
 (``runs/scan_enable_1_5.rst``) passes every func-mode slack item with the new gates on the reset paths, but no
 test-mode timing of the bypass exists, as before.
