@@ -6,6 +6,7 @@ spanned 530 um, its clkbuf_8 took 0.58 ns, and its registers came 0.2 ns after e
 halved along the longer side of its gates' box until it also fits within GROUP_SPAN (half the perimeter).
 """
 
+import re
 import sys
 from pathlib import Path
 
@@ -27,6 +28,36 @@ def groups(names, sinks, axis="x"):
     return groups(ordered[:half], sinks) + groups(ordered[half:], sinks)
 
 
+def merge_lone_groups(path):
+    """A gate driver left with a single group hands it to the tap's previous driver. The trees stage takes a
+    buffer that is the only load of a tap's net for a repeat of the tap and removes it, which would leave the
+    group's gates on the driver."""
+    lines = Path(path).read_text().splitlines()
+    buffer = re.compile(r"^    \{(clock_tap_\d+_gates(?:[A-H]|_\d+)) (\S+) (\S+) (\S+) (\S+)\}$")
+    children = {}
+    for line in lines:
+        found = buffer.match(line)
+        if found:
+            children.setdefault(found.group(5), []).append(found.group(1))
+    moves = {}
+    for driver, names in children.items():
+        found = re.fullmatch(r"(clock_tap_\d+)_gates([B-H])", driver)
+        if found and len(names) == 1:
+            moves[driver] = f"{found.group(1)}_gates{chr(ord(found.group(2)) - 1)}"
+    out = []
+    for line in lines:
+        found = buffer.match(line)
+        if found and found.group(1) in moves:
+            continue
+        if found and found.group(5) in moves:
+            line = line[:line.rindex(" ") + 1] + moves[found.group(5)] + "}"
+        out.append(line)
+    Path(path).write_text("\n".join(out) + "\n")
+    for driver, target in sorted(moves.items()):
+        print(f"{driver}: its one group moved to {target}")
+
+
 if __name__ == "__main__":
     gate_taps.groups = groups
     gate_taps.main()
+    merge_lone_groups(sys.argv[sys.argv.index("--tcl") + 1])
