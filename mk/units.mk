@@ -1,6 +1,6 @@
-# Unit testbenches of tests/units on release 1.4's RTL, and on releases 1.3 and 1.1 as baselines
+# Unit testbenches of tests/units on release 1.5's RTL, on release 1.4's, and on releases 1.3 and 1.1 as baselines
 
-.PHONY: units-1.4 units-1.3 units-1.1 unit-vectors unit-faults-1.4
+.PHONY: units-1.5 units-1.4 units-1.3 units-1.1 unit-vectors unit-faults-1.5
 
 UNIT_BUILD := build/units
 UNIT_SOURCES := $(sort $(wildcard tests/units/crx_*_tb.sv))
@@ -110,13 +110,22 @@ define unit_table
 	exit $$status
 endef
 
+UNIT_RESULTS_1_5 := $(UNIT_RUNS:%=$(UNIT_BUILD)/%/result_1_5.txt)
 UNIT_RESULTS_1_4 := $(UNIT_RUNS:%=$(UNIT_BUILD)/%/result_1_4.txt)
 UNIT_RESULTS_1_3 := $(UNIT_RUNS:%=$(UNIT_BUILD)/%/result_1_3.txt)
 UNIT_RESULTS_1_1 := $(UNIT_RUNS:%=$(UNIT_BUILD)/%/result_1_1.txt)
 
-$(UNIT_RESULTS_1_4) $(UNIT_RESULTS_1_3) $(UNIT_RESULTS_1_1): override THREADS := $(UNIT_THREADS)
+$(UNIT_RESULTS_1_5) $(UNIT_RESULTS_1_4) $(UNIT_RESULTS_1_3) $(UNIT_RESULTS_1_1): override THREADS := $(UNIT_THREADS)
 
-# Release 1.4
+# Release 1.5
+$(UNIT_RESULTS_1_5): $(UNIT_BUILD)/%/result_1_5.txt: $(UNIT_BUILD)/%/vectors.done $(R15)/rtl/crx_stf_detect.sv \
+		$(call content,$(UNIT_SOURCES) $(filter-out build/%,$(R15_RTL_FILES)) $(UNIT_MODELS))
+	$(call unit_run,$*,1_5,$(R15_RTL_FILES))
+
+units-1.5: $(UNIT_RESULTS_1_5)
+	$(call unit_table,$(UNIT_RESULTS_1_5),1_5)
+
+# Release 1.4 as rtl/ holds it, with the 1.4 simulation copies; its own RTL is that of its release commit
 $(UNIT_RESULTS_1_4): $(UNIT_BUILD)/%/result_1_4.txt: $(UNIT_BUILD)/%/vectors.done $(R14)/rtl/crx_stf_detect.sv \
 		$(call content,$(UNIT_SOURCES) $(filter-out build/%,$(R14_RTL_FILES)) $(UNIT_MODELS))
 	$(call unit_run,$*,1_4,$(R14_RTL_FILES))
@@ -140,21 +149,21 @@ $(UNIT_RESULTS_1_1): $(UNIT_BUILD)/%/result_1_1.txt: $(UNIT_BUILD)/%/vectors.don
 units-1.1: $(UNIT_RESULTS_1_1)
 	$(call unit_table,$(UNIT_RESULTS_1_1),1_1)
 
-# Unit benches on bad copies of release 1.4's RTL: bench, patch of faults/bench_1_4, and the start of the bench's
-# message that must appear. The bench must pass on the unpatched RTL (units-1.4) and fail on each copy with that
+# Unit benches on bad copies of release 1.5's RTL: bench, patch of faults/bench_1_4, and the start of the bench's
+# message that must appear. The bench must pass on the unpatched RTL (units-1.5) and fail on each copy with that
 # message. A patch that does not apply, a time-out or a run that passes fails the target.
-UNIT_FAULTS := $(UNIT_BUILD)/faults_1_4
+UNIT_FAULTS := $(UNIT_BUILD)/faults_1_5
 UNIT_FAULT_CASES := crx_demapper_tb:demapper_write_priority crx_csr_tb:revision_unmapped \
 	crx_csr_tb:revision_writable crx_csr_tb:revision_cca_alias
 UNIT_FAULT_MESSAGE_demapper_write_priority := write priority: read issued in a cycle with a tone write
 UNIT_FAULT_MESSAGE_revision_unmapped := read 0fc: response 2, want 0
-UNIT_FAULT_MESSAGE_revision_writable := read 0fc: got 5a5a5a5a, want 00000104
+UNIT_FAULT_MESSAGE_revision_writable := read 0fc: got 5a5a5a5a, want 00000105
 UNIT_FAULT_MESSAGE_revision_cca_alias := register 034 after writes to REVISION
 UNIT_FAULT_BENCHES := $(sort $(foreach case,$(UNIT_FAULT_CASES),$(firstword $(subst :, ,$(case)))))
 
-unit-faults-1.4: override THREADS := $(UNIT_THREADS)
-unit-faults-1.4: $(UNIT_FAULT_BENCHES:%=$(UNIT_BUILD)/%/result_1_4.txt)
-	for file in $^; do grep -q ' PASS ' $$file || { echo "not passed on the 1.4 RTL: $$(cat $$file)"; exit 1; }; done
+unit-faults-1.5: override THREADS := $(UNIT_THREADS)
+unit-faults-1.5: $(UNIT_FAULT_BENCHES:%=$(UNIT_BUILD)/%/result_1_5.txt)
+	for file in $^; do grep -q ' PASS ' $$file || { echo "not passed on the 1.5 RTL: $$(cat $$file)"; exit 1; }; done
 	rm -rf $(UNIT_FAULTS)
 	mkdir -p $(UNIT_FAULTS)
 	printf 'bench\tfault\tseconds\tverdict\n' > $(UNIT_FAULTS)/verdicts.tsv
@@ -169,9 +178,9 @@ endef
 
 # $(call unit_fault_run,BENCH,FAULT) runs the bench in its vectors' folder on a patched copy
 define unit_fault_run
-	folder=$(abspath $(UNIT_FAULTS)/$(2)); mkdir -p $$folder/rtl; cp $(R14_RTL_FILES) $$folder/rtl/; \
-	printf '%s\n' $(addprefix $$folder/rtl/,$(notdir $(R14_RTL_FILES))) $(abspath $(UNIT_MODELS) \
-		tests/units/$(1).sv) $(UNIT_ARGS_$(1)) $(UNIT_ARGS_$(1)_1_4) > $$folder/files.f; \
+	folder=$(abspath $(UNIT_FAULTS)/$(2)); mkdir -p $$folder/rtl; cp $(R15_RTL_FILES) $$folder/rtl/; \
+	printf '%s\n' $(addprefix $$folder/rtl/,$(notdir $(R15_RTL_FILES))) $(abspath $(UNIT_MODELS) \
+		tests/units/$(1).sv) $(UNIT_ARGS_$(1)) $(UNIT_ARGS_$(1)_1_5) > $$folder/files.f; \
 	start=$$(date +%s%N); \
 	if ! patch -s --fuzz=0 -d $$folder -p1 < faults/bench_1_4/$(2).patch; then \
 		verdict="FAIL: the patch does not apply"; \
