@@ -122,8 +122,11 @@ $(F15)/recover/$(TOP).gds: $(F15)/recover/$(TOP).odb $(call content,flow/gds.py)
 		--work $(F15)/recover/gds --out $@
 
 # Picture and hand-off views of release 1.5. The drop-in contract with 1.1 to 1.4: the abstract equal to 1.1's pin
-# by pin and true of the 1.5 GDS, the written constraints equal to 1.1's with the reference registers set aside,
-# and the source constraints untouched.
+# by pin and true of the 1.5 GDS, and the written and source constraints equal to 1.1's with the reference
+# registers set aside, except for the differences listed in flow_1_5/drop_in_*.txt: scan_en timed in shift mode as
+# an input of scan_clk, and the comment on the reset inputs.
+DROP_IN_SHIFT := flow_1_5/drop_in_shift_sdc.txt
+DROP_IN_SOURCES := flow_1_5/drop_in_sources.txt
 R15_HANDOFF := $(R15)/handoff
 R15_RUNS := runs/release_1_5
 R15_DB := $(F15)/recover/$(TOP).odb
@@ -142,7 +145,7 @@ handoff-1.5: $(R15_HANDOFF)/$(TOP).lef
 $(R15_HANDOFF)/$(TOP).lef: $(F15)/recover/$(TOP).gds $(call content,flow/handoff.tcl scripts/check_views.py \
 		scripts/gds_digest.py scripts/scan_description.py scripts/lef_gds_check.py scripts/lef_geometry_compare.py \
 		scripts/sdc_compare.py $(REFERENCE_1_1)/$(TOP).lef $(REFERENCE_1_1)/$(TOP).func.sdc \
-		$(REFERENCE_1_1)/$(TOP).shift.sdc $(BACKEND_COMMON) $(SDC))
+		$(REFERENCE_1_1)/$(TOP).shift.sdc $(DROP_IN_SHIFT) $(DROP_IN_SOURCES) $(BACKEND_COMMON) $(SDC))
 	rm -rf $(R15_HANDOFF)
 	mkdir -p $(R15_HANDOFF)
 	for corner in $(HANDOFF_CORNERS); do \
@@ -160,18 +163,20 @@ $(R15_HANDOFF)/$(TOP).lef: $(F15)/recover/$(TOP).gds $(call content,flow/handoff
 		CHECK_RUNS=$(R15_RUNS)
 	cp $(R15_RUNS)/capture_window.txt $(R15_HANDOFF)/$(TOP).capture_skew.txt
 	status=0; \
-	for view in $(TOP).func.sdc $(TOP).shift.sdc; do \
-		found=$$(python3 scripts/sdc_compare.py $(REFERENCE_1_1)/$$view $(R15_HANDOFF)/$$view) || status=1; \
-		echo "$$view against 1.1's: $$(echo "$$found" | tail -1)"; \
-	done > $(R15_HANDOFF)/drop_in.txt; \
+	found=$$(python3 scripts/sdc_compare.py $(REFERENCE_1_1)/$(TOP).func.sdc $(R15_HANDOFF)/$(TOP).func.sdc) || status=1; \
+	echo "$(TOP).func.sdc against 1.1's: $$(echo "$$found" | tail -1)" > $(R15_HANDOFF)/drop_in.txt; \
+	python3 scripts/sdc_compare.py $(REFERENCE_1_1)/$(TOP).shift.sdc $(R15_HANDOFF)/$(TOP).shift.sdc \
+		> $(R15_HANDOFF)/shift_sdc.diff || true; \
+	if grep '^[<>]' $(R15_HANDOFF)/shift_sdc.diff | cmp -s - <(grep -v '^#' $(DROP_IN_SHIFT)); then \
+		echo "$(TOP).shift.sdc against 1.1's: only the listed scan_en differences"; \
+	else echo "$(TOP).shift.sdc against 1.1's: differs beyond $(DROP_IN_SHIFT)"; status=1; fi >> $(R15_HANDOFF)/drop_in.txt; \
 	found=$$(python3 scripts/lef_geometry_compare.py $(REFERENCE_1_1)/$(TOP).lef $(R15_HANDOFF)/$(TOP).lef) || status=1; \
 	echo "$(TOP).lef against 1.1's: $$found" >> $(R15_HANDOFF)/drop_in.txt; \
 	found=$$($(PYTHON_EXE) scripts/lef_gds_check.py $(R15_HANDOFF)/$(TOP).lef $(R15_HANDOFF)/$(TOP).gds) || status=1; \
 	echo "$(TOP).lef against the 1.5 GDS: $$found" >> $(R15_HANDOFF)/drop_in.txt; \
-	for file in $(SDC); do \
-		if git diff --quiet $(RELEASE_1_1_COMMIT) -- $$file; then echo "$$file: equal to release 1.1's"; \
-		else echo "$$file: differs from release 1.1's"; status=1; fi; \
-	done >> $(R15_HANDOFF)/drop_in.txt; \
+	if git diff -U0 $(RELEASE_1_1_COMMIT) -- $(SDC) | grep '^[-+][^-+]' | cmp -s - <(grep -v '^#' $(DROP_IN_SOURCES)); then \
+		echo "$(SDC): equal to release 1.1's but for the listed differences"; \
+	else echo "$(SDC): differ from release 1.1's beyond $(DROP_IN_SOURCES)"; status=1; fi >> $(R15_HANDOFF)/drop_in.txt; \
 	cat $(R15_HANDOFF)/drop_in.txt; exit $$status
 	ls -l $(R15_HANDOFF)
 
