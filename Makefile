@@ -218,22 +218,22 @@ cases:
 model-test:
 	python3 model/test_model.py
 
-# The bench through the sign-off command on release 1.4's RTL: design rules, every run, coverage and mutants
-bench: sources-1.4
-	signoff run signoff/$(TOP)_1_4.toml --only lock,design,bench -j 8 --out build/signoff/bench
+# The bench through the sign-off command on release 1.5's RTL: design rules, every run, coverage and mutants
+bench: sources-1.5
+	signoff run signoff/$(TOP)_1_5.toml --only lock,design,bench -j 8 --out build/signoff/bench
 
-bench-quality: sources-1.4
-	signoff run signoff/$(TOP)_1_4.toml --only coverage,mutants -j 8 --out build/signoff/quality
+bench-quality: sources-1.5
+	signoff run signoff/$(TOP)_1_5.toml --only coverage,mutants -j 8 --out build/signoff/quality
 
-# Continuous integration: the test command of the README. The bench's checks, then the unit benches, the SRAM
-# assertions' faults and the RTL check against 1.3, beside the flow through stitching with its checks, at 7 and
-# 8 threads.
+# Continuous integration: the test command of the README. The bench's checks, then the unit benches with their
+# bad copies and the SRAM assertions' faults, beside the flow through stitching with its checks, at 7 and 8
+# threads.
 ci: model-test
 	$(MAKE) -j 2 ci-bench ci-flow
 
-ci-bench: sources-1.4
-	signoff run signoff/$(TOP)_1_4.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci
-	$(MAKE) units-1.4 assertion-faults-1.4 rtl-equivalence-1.4 THREADS=4
+ci-bench: sources-1.5
+	signoff run signoff/$(TOP)_1_5.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci
+	$(MAKE) units-1.5 unit-faults-1.5 assertion-faults-1.5 THREADS=4
 
 # Sign-off of the current release, 1.5. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=

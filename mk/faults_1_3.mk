@@ -97,7 +97,7 @@ define fault_runs
 	! cut -f6 $(1)/verdicts.tsv | grep -q '^FAIL'
 endef
 
-.PHONY: assertion-faults-1.3 assertion-faults-1.4 revision-faults-1.4
+.PHONY: assertion-faults-1.3 assertion-faults-1.4 revision-faults-1.4 assertion-faults-1.5 revision-faults-1.5
 
 # The two-state build stops on the first failed assertion, so the assertion faults match the assertion's scope
 # in that first message. A patch in faults/ that FAULT_CASES does not name fails the target.
@@ -155,3 +155,15 @@ mutants-1.4-bad: $(call content,scripts/mutant_compare.py)
 		--new-name 1.4 --table $(MUTANTS_BAD_1_4)/garbled_table.txt 2> $(MUTANTS_BAD_1_4)/garbled.log; then \
 		echo "the comparison read a garbled table"; exit 1; fi
 	cat $(MUTANTS_BAD_1_4)/garbled.log
+
+# The same patches on release 1.5's RTL and bench
+FAULTS_15 := build/faults_1_5
+FAULT_BENCH_1_5 = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_1_5.json"))["bench"]["files"]))')
+
+assertion-faults-1.5: override THREADS := $(FAULT_THREADS)
+assertion-faults-1.5: faults-listed sources-1.5
+	$(call fault_runs,$(FAULTS_15)/assertions,$(R15_RTL_FILES),$(FAULT_BENCH_1_5),clean:none:workload $(FAULT_CASES),faults,[.]LABEL\b)
+
+revision-faults-1.5: override THREADS := $(FAULT_THREADS)
+revision-faults-1.5: sources-1.5
+	$(call fault_runs,$(FAULTS_15)/revision,$(R15_RTL_FILES),$(FAULT_BENCH_1_5),clean:none:registers $(REVISION_FAULT_CASES),faults/bench_1_4,^BENCH FAIL.*LABEL)
