@@ -187,7 +187,10 @@ each frame's tail bits, and is about 48 x 64 / ACS_COUNT cycles plus the next sy
      - about 2,100 (3,700 with 8 units)
 
 The engines work in a pipeline, so the figure is set by the longest engine and the queueing of four slots, not by the
-sum. The filter bank's two single-port banks give 125 access slots per two blocks (62.5 cycles each) and need 96 reads and
+sum. The worst case comes when the four slots' symbols end in the same cycle: the last of them then waits for
+three FFTs before its own, and adds its equalizer, demapper and decoder work, about 4,100 + 300 + 200 + 950 = 5,600
+cycles at ACS_COUNT 8 by this table. The bench's figure (``SYMBOL_CYCLES_MAX`` in the workload run) is smaller,
+because the workload starts its slots 300 samples apart, and no bench run makes the aligned case. The filter bank's two single-port banks give 125 access slots per two blocks (62.5 cycles each) and need 96 reads and
 8 writes. Its MAC lanes need 2 x 96 / 4 = 48 of the 62.5 cycles.
 
 Memories
