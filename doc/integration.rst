@@ -121,6 +121,20 @@ unclocked or unchained flops must exempt them by that prefix. The netlist carrie
 check that compares the block's netlist must leave them out as registers that nothing reads. The metal-only ECO
 stage of 1.4 (``runs/eco_1_4_test.rst``) shows how a later fix uses them without changing the base layers.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is a new layout of new RTL: the detectors' window sums and sign-change search, the frame-end step of the
+frame number, and a test-mode reset bypass that synthesis cannot merge with the functional reset. Every cell and wire
+is placed and routed again, so the SoC takes all of 1.5's views together, the netlist, SPEF, timing models and scan
+chain description included, and keeps none of 1.4's. The outline, the pins and their order, the SRAM places and the
+supply pins are 1.1's, and the abstract equals 1.1's pin for pin and is checked against the 1.5 GDS
+(``build/1_5/handoff/drop_in.txt``). The written SDCs equal 1.1's but for scan_en, which shift mode now times as an
+input of the scan clock, with the scan ports' budget (see Scan). The clock insertion delays below are 1.5's.
+
+``REVISION`` reads ``0x00000105``. The spare cells are placed with the layout, 81 groups of the same twelve kinds,
+named and tied off as in 1.4.
+
 Physical
 --------
 
