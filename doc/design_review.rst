@@ -429,3 +429,63 @@ Release 1.4 review
        each bit a tie cell of the instance's name.
      - The mutant table of 1.4 beside 1.3's (``runs/release_1_4/mutants_1_3.txt``: 27 of 30 and 16 of 20, no new
        survivor) and the bench's reads and writes of ``REVISION`` (``runs/bench_1_4.rst``).
+
+Release 1.5 defects
+-------------------
+
+Defects and eased targets found in release 1.4 after its release, each mended or listed in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RD-1
+     - high
+     - The detector's C and E were exponential sums with E from the current samples only, so two bursts leaking in
+       from other channels passed the ratio test and a quiet slot locked on them and lost its own frame.
+     - Exact 64-sample window sums from an 80-sample line, E = max(P[n], P[n-16]), passes counted only on full
+       windows (*Signal processing*, Detector).
+     - Bench run ``quiet_slot`` and the detector's unit bench (``runs/bench_1_5.rst``, ``runs/detector_1_5.rst``).
+   * - RD-2
+     - high
+     - In LOCK the first negative run of 4 to 39 decisions anywhere within 767 samples counted as the sign change, so
+       a frame whose sign change was missed, or came before the search, was timed from the LTF.
+     - A windowed 16-sample correlation, a negative bound relative to the largest projection since the lock, the
+       ratio kept passing in LOCK and a run of 12 to 20 decisions; anything else relaunches the search.
+     - Bench run ``late_search`` and the detector's unit bench. The 10 dB loss was not reproduced on 1.4 by the bench
+       (``sign_change``, run alone).
+   * - RD-3
+     - medium
+     - The frame end stepped the frame number from the decoder's end bit, after the tail, and an abort in between made
+       it stale, so the step was lost.
+     - The step comes with the last data beat's write into the output FIFO (*Interface*, Slot configuration).
+     - Bench run ``frame_number`` and the frame output and scheduler unit benches (``runs/frame_number_1_5.rst``).
+   * - RD-4
+     - medium
+     - The detector's hold assertion fired in the arming cycle, in which a stale held sample is dropped as intended.
+     - The assertion exempts the arming cycle.
+     - Bench run ``rearm_hold`` and the detector's unit bench.
+   * - RD-5
+     - medium
+     - Shift-mode scan_en was bounded by a 13.333 ns maximum delay with latency ignored and no hold check, not by the
+       limits' 0 to 40% budget.
+     - scan_en is timed as an input of scan_clk with that budget. It misses at the falling-edge rx capture flops and
+       on port skew, listed in ``signoff/pending``; *Integration*, Scan, gives the scan controller's rule.
+     - The sign-off's shift-mode slack and port skew, and the shift-skew table (``runs/scan_enable_1_5.rst``).
+   * - RD-6
+     - medium
+     - The clock report measured clk_core's insertion without the constraints' derates.
+     - The report applies the late derate to the latest sink and the early one to the earliest; the 1.5 tree is
+       built to meet the 3.5 ns cap with them.
+     - The clock report and ``make clock-report-bad`` (``runs/layout_1_5.rst``).
+   * - RD-7
+     - medium
+     - The crossing entry for ``rst_core_n`` exempted every path from the pin for one redundant term of the test-mode
+       bypass.
+     - The bypass takes each reset pin through a kept net gated by test_mode, and the entry is dropped.
+     - The sign-off's crossings check and the flow's reset trace (``runs/reset_bypass_1_5.rst``).
