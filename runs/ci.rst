@@ -1,6 +1,16 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit 3f89850 (release 1.5's RTL and flow, with the mutants listed in
+``signoff/pending``), with an empty HOME and an empty build folder, 15 cores, beside release 1.5's release run:
+exit 0 in 45 min 36 s. Model self-test, then release 1.5's bench through the sign-off command (design, bench 17 of
+17, coverage 3 of 3, mutants OPEN at 25 of 30 under its pending row), the fifteen unit benches, their four bad copies
+and the 13 SRAM assertion faults each caught, beside the 1.5 RTL through the flow up to the stitched chains: 0 faults
+in func and shift mode, the early run on the stitched DEF, the stitched netlist EQUIVALENT to the RTL and 544 clock
+gates, every SCE on scan_en, none behind another, ten SRAM gates. A first run on 322eb13, before the mutants' row,
+failed on the mutants after 42 min 5 s. Both times are far over the 20-minute aim because the release run shared
+the machine; CI alone was not timed for 1.5.
+
 ``.ci/run`` in a fresh clone of commit 821fa0b (release 1.4 with its release tables), with an empty HOME and an
 empty build folder, 15 cores, beside the release run's ``--release`` sign-off at 8 threads: exit 0 in 17 min 1 s
 (1,021 s). Model self-test, then release 1.4's bench through the sign-off command (design 14 of 14, bench 17 of 17,
