@@ -62,6 +62,8 @@ signoff-1.4         c0a287e  whole sign-off      0 (latch)  0      +0.045   0   
 release-1.4         11b4818  make signoff, bars  0 (latch)  0      +0.045   0          0 (deck)  737,690      release_1_4
 eco-1.4-test        8f406ec  metal-only ECO      0 (latch)  0      +0.045   0          0         -            eco_1_4_test
 eco-1.4-signoff     (d)      whole sign-off      0 (latch)  0      +0.045   0          0 (deck)  737,690      eco_1_4_test
+bench-1.5           c15d5a7  bench (new runs)    -          -      -        -          -         -            bench_1_5
+release-1.5         05fed92  make signoff        -3.925 (e) 0      +0.038   0          0 (deck)  -            release_1_5
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -116,6 +118,12 @@ sign-off command with the release bars on its build. ``release_1_4/`` holds the 
 1.3's and the comparison with 1.3. ``eco_1_4_test.rst`` records the test of the metal-only ECO stage on a copy of
 1.4's layout. ``crx_top_1_4_routed.png`` is 1.4's routed layout and ``crx_top_1_4_eco.png`` its ECO cells and
 spare groups. ``signoff.csv`` holds ``crx_top_1_4`` for 1.4 (release-1.4).
+
+(e) shift-mode scan_en at ss, listed in ``signoff/pending``; the release run ended SIGNOFF FAIL (mutants, clocks,
+goals), so the sign-off with the release bars was not run. ``release_1_5.rst`` records it, ``release_1_5/`` holds the
+project's checks run afterwards on its build, ``layout_1_5.rst`` the clock tree's planning, and ``detector_1_5.rst``,
+``frame_number_1_5.rst``, ``scan_enable_1_5.rst`` and ``reset_bypass_1_5.rst`` the mends. ``signoff.csv`` holds
+``crx_top_1_5`` from release-1.5.
 
 (d) the metal-only ECO test's layout (``make metal-eco-signoff`` at f187cc0, the stage of 8f406ec), with
 ``signoff/crx_top_1_4_eco.toml``, run eco-1.4-signoff; SIGNOFF FAIL on the checks that the test's mutant fails by design.
