@@ -54,6 +54,52 @@ foreach spare $spare_cells {
     }
 }
 
+# Landing spots on the open outputs
+# An output stays open until an ECO needs it, so the router saw nothing there and ran other nets' met1 over eight of
+# them in the first 1.5 layout. A met1 blockage over the middle of each output's widest li1 shape keeps one mcon
+# landing, its met1 pad and the layer's spacing free.
+set met1 [[$db getTech] findLayer met1]
+set landing_half 300
+set blockages 0
+foreach spare $spare_cells {
+    set inst [$block findInst [lindex $spare 0]]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set origin [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] ne "NULL"} continue
+        set widest {}
+        set widest_area 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "li1"} continue
+                set area [expr {[$box getDX] * [$box getDY]}]
+                if {$area > $widest_area} {
+                    set widest_area $area
+                    set widest [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        if {![llength $widest]} { error "spares: [$inst getName]/[[$iterm getMTerm] getName] has no li1 shape" }
+        lassign $widest x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        switch [$inst getOrient] {
+            R0 {}
+            MX { set y [expr {$height - $y}] }
+            MY { set x [expr {$width - $x}] }
+            R180 { set x [expr {$width - $x}]; set y [expr {$height - $y}] }
+            default { error "spares: [$inst getName] has orientation [$inst getOrient]" }
+        }
+        set x [expr {[$origin xMin] + $x}]
+        set y [expr {[$origin yMin] + $y}]
+        odb::dbObstruction_create $block $met1 [expr {$x - $landing_half}] [expr {$y - $landing_half}] \
+            [expr {$x + $landing_half}] [expr {$y + $landing_half}]
+        incr blockages
+    }
+}
+
 add_global_connection -net VDD -pin_pattern {^VPWR$} -power
 add_global_connection -net VDD -pin_pattern {^VPB$}
 add_global_connection -net VDD -pin_pattern {^vccd1$}
@@ -81,7 +127,8 @@ set file [open $out/summary.txt w]
 puts $file "spares [llength $spare_cells]"
 puts $file "spare_flops $flops"
 puts $file "tie_nets [llength $tie_nets]"
+puts $file "output_blockages $blockages"
 puts $file "other_cells_moved $moved"
 puts $file [format "seconds_total %.1f" [expr {([clock milliseconds] - $start) / 1000.0}]]
 close $file
-puts "spares: [llength $spare_cells] cells on [llength $tie_nets] tie nets, nothing else moved"
+puts "spares: [llength $spare_cells] cells on [llength $tie_nets] tie nets, $blockages met1 blockages on open outputs, nothing else moved"

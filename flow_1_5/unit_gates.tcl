@@ -14,7 +14,9 @@ set dbu [$block getDbUnitsPerMicron]
 # its gate. Each unit gate is therefore halved along the longer side of its registers' box until each part has at
 # most unit_bank registers within unit_span_um (half the perimeter of their box), and the gate then drives them
 # itself, as an inferred gate drives its bank (flow_1_5/cts.tcl).
-set unit_bank 24
+# An sdlclkp_4 with more than 11 registers broke the 150 ps clock-pin slew limit at tt (with 13 to 22, 149 to
+# 221 ps typical), so a bank holds at most 11, and a larger set is cut into as few parts as that allows.
+set unit_bank 11
 set unit_span_um 150
 
 proc pin_place {iterm} {
@@ -38,8 +40,10 @@ proc parts {iterms} {
     set ordered [lsort -real -command [list apply {{axis a b} {
         expr {[lindex [pin_place $a] $axis] < [lindex [pin_place $b] $axis] ? -1 : 1}
     }} $axis] $iterms]
-    set half [expr {[llength $ordered] / 2}]
-    concat [parts [lrange $ordered 0 [expr {$half - 1}]]] [parts [lrange $ordered $half end]]
+    set count [llength $ordered]
+    set pieces [expr {max(2, ($count + $::unit_bank - 1) / $::unit_bank)}]
+    set first [expr {max(1, $count * ($pieces / 2) / $pieces)}]
+    concat [parts [lrange $ordered 0 [expr {$first - 1}]]] [parts [lrange $ordered $first end]]
 }
 
 proc place_at_median {inst iterms} {
