@@ -206,13 +206,16 @@ $(R15)/tb/scan_shift_tb.sv: $(call content,tb/scan_shift_tb.sv eco/scan_shift_re
 
 # The checks write to a folder of 1.5's own. The worst-path excerpt goes there for any run but 1.4's, and is copied
 # from there.
+# Every table is written even when a check fails, and the target fails at the end.
 checks-final-1.5: $(R15)/tb/scan_shift_tb.sv
 	mkdir -p $(R15_RUNS)
+	status=0; \
 	$(MAKE) -k scan-shift xcheck clock-report capture-window shift-skew worst-paths sram-paths decoder-paths \
-		gate-check-placement spare-table layout-checks-1.5 $(R15_CHECK_VARS)
-	cp $(R15_CHECKS)/timing_paths/worst_paths.txt $(R15_RUNS)/worst_paths.txt
-	$(MAKE) power-1.5
-	$(MAKE) compare-1.5
+		gate-check-placement spare-table layout-checks-1.5 $(R15_CHECK_VARS) || status=1; \
+	cp $(R15_CHECKS)/timing_paths/worst_paths.txt $(R15_RUNS)/worst_paths.txt || status=1; \
+	$(MAKE) power-1.5 || status=1; \
+	$(MAKE) compare-1.5 || status=1; \
+	exit $$status
 
 # Power of 1.5 by class and unit from its sign-off run, beside 1.4's, 1.3's, 1.2's and 1.1's
 power-1.5: $(call content,scripts/power_analysis.py)
