@@ -181,7 +181,7 @@ TIMING_SPEF = $(or $(CHECK_SPEF),$(if $(filter $(R14_DB),$(CHECK_DB)),$(dir $(CH
 SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SRAM_MODES := func shift
 
-.PHONY: worst-paths sram-paths decoder-paths
+.PHONY: worst-paths sram-paths decoder-paths decoder-paths-bad
 
 worst-paths: $(call content,scripts/worst_paths.py)
 	mkdir -p $(TIMING_PATHS) $(R14_RUNS)
@@ -210,6 +210,19 @@ decoder-paths: $(call content,scripts/decoder_paths.tcl scripts/decoder_paths.py
 	done
 	python3 scripts/decoder_paths.py --setup $(TIMING_PATHS)/decoder_ss_100C_1v60.tsv \
 		--hold $(TIMING_PATHS)/decoder_ff_n40C_1v95.tsv --table $(TIMING_RUNS)/decoder_paths.txt
+
+# The same rows with one net's route cut to 1 um across a gap of 20 um or more: the wire check must fail
+decoder-paths-bad:
+	mkdir -p $(TIMING_PATHS)/bad
+	net=$$(awk -F'\t' '$$1 == "net" && $$8 >= 20 { print $$6; exit }' $(TIMING_PATHS)/decoder_ss_100C_1v60.tsv); \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		awk -F'\t' -v OFS='\t' -v net=$$net '$$1 == "net" && $$6 == net { $$9 = "1.00" } { print }' \
+			$(TIMING_PATHS)/decoder_$$corner.tsv > $(TIMING_PATHS)/bad/decoder_$$corner.tsv; \
+	done
+	if python3 scripts/decoder_paths.py --setup $(TIMING_PATHS)/bad/decoder_ss_100C_1v60.tsv \
+		--hold $(TIMING_PATHS)/bad/decoder_ff_n40C_1v95.tsv --table $(TIMING_PATHS)/bad/decoder_paths.txt; then \
+		echo "decoder-paths-bad: a net shorter than its gap passed"; exit 1; fi
+	grep 'shorter than the gap' $(TIMING_PATHS)/bad/decoder_paths.txt
 
 # Stimulus and expected results of the bench, and the model's self-test
 cases:

@@ -210,7 +210,7 @@ $(R15)/tb/scan_shift_tb.sv: $(call content,tb/scan_shift_tb.sv eco/scan_shift_re
 checks-final-1.5: $(R15)/tb/scan_shift_tb.sv
 	mkdir -p $(R15_RUNS)
 	status=0; \
-	$(MAKE) -k scan-shift xcheck clock-report capture-window shift-skew worst-paths sram-paths decoder-paths \
+	$(MAKE) -k scan-shift xcheck clock-report capture-window shift-skew worst-paths sram-paths decoder-paths decoder-paths-bad \
 		gate-check-placement spare-table layout-checks-1.5 $(R15_CHECK_VARS) || status=1; \
 	cp $(R15_CHECKS)/timing_paths/worst_paths.txt $(R15_RUNS)/worst_paths.txt || status=1; \
 	$(MAKE) power-1.5 || status=1; \

@@ -16,7 +16,7 @@ SCAN = "scan chain"
 CONTROL = "vit_valid, vit_end"
 GROUPS = ("vit_bit", "vit_desc.slot", "vit_desc.frame_id", "vit_desc.kind", CONTROL, SCAN)
 
-# A routed net is never shorter than the spread of its pins, less the pins' own size
+# A routed net is never shorter than the gap between its pins' shapes (distance_um)
 LENGTH_FLOOR = (0.9, 2.0)
 
 
@@ -188,7 +188,7 @@ def main():
             continue
         length, spread = float(row["length_um"]), float(row["distance_um"])
         if length < LENGTH_FLOOR[0] * spread - LENGTH_FLOOR[1]:
-            misses.append(f"net {name}: routed {length:.1f} um, shorter than its pins' spread of {spread:.1f} um")
+            misses.append(f"net {name}: routed {length:.1f} um, shorter than the gap of {spread:.1f} um")
         if spread >= 20.0:
             spread_nets.append((length / spread, name, length, spread, row["nets"]))
 
@@ -279,10 +279,10 @@ def main():
     if spread_nets:
         ratio, name, length, spread, pins = min(spread_nets)
         longest = max(spread_nets, key=lambda item: item[3])
-        lines += [f"Wire check: every one of {len(nets)} nets measured is at least {LENGTH_FLOOR[0]:g} times its pins'",
-                  f"spread less {LENGTH_FLOOR[1]:g} um. Of those spread over 20 um, {name} comes closest at "
+        lines += [f"Wire check: every one of {len(nets)} nets measured is at least {LENGTH_FLOOR[0]:g} times the gap",
+                  f"between its pins less {LENGTH_FLOOR[1]:g} um. Of those with a gap over 20 um, {name} comes closest at "
                   f"{length:.1f} um routed for",
-                  f"{spread:.1f} um between its {pins} pins, and {longest[1]} spreads furthest, {longest[3]:.1f} um between "
+                  f"{spread:.1f} um of gap between its {pins} pins, and {longest[1]} has the widest gap, {longest[3]:.1f} um between "
                   f"its {longest[4]} pins, routed in {longest[2]:.1f} um.", ""]
     lines += ["Inputs:"] + [f"  {text}" for text in inputs]
     lines += [f"FAIL: {miss}" for miss in misses]

@@ -103,8 +103,15 @@ proc wire {name} {
     if {$net eq "NULL"} {
         error "net $name is not in the database"
     }
+    # The gap that a route must bridge: the spread of the pins' shapes less each pin's own extent, since a route may
+    # start anywhere on a pin
     set box [$net getTermBBox]
-    set spread [expr {([$box dx] + [$box dy]) / double($::micron)}]
+    set extent 0
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set pin [$term getBBox]
+        incr extent [expr {[$pin dx] + [$pin dy]}]
+    }
+    set spread [expr {max(0, [$box dx] + [$box dy] - $extent) / double($::micron)}]
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     set wire [$net getWire]
     set length [expr {$wire eq "NULL" ? "none" : [format %.2f [expr {[$wire getLength] / double($::micron)}]]}]
