@@ -56,35 +56,85 @@ foreach spare $spare_cells {
 
 # Landing spots on the open outputs
 # An output stays open until an ECO needs it, so the router saw nothing there and ran other nets' met1 over eight of
-# them in the first 1.5 layout. A met1 blockage over the middle of each output's widest li1 shape keeps one mcon
-# landing, its met1 pad and the layer's spacing free.
+# them in the first 1.5 layout. Each output gets a met1 blockage over one mcon landing, its met1 pad and the layer's
+# spacing. The landing is the spot of the output's li1 farthest from the cell's other pins, so that the blockage
+# stays off the pins that the tie net reaches.
 set met1 [[$db getTech] findLayer met1]
-set landing_half 300
+set mcon_half 85
+set pad_half {145 115}
+set li1_space 170
+set met1_space 140
+
+proc box_gap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set dx [expr {max(0, max($bx0 - $ax1, $ax0 - $bx1))}]
+    set dy [expr {max(0, max($by0 - $ay1, $ay0 - $by1))}]
+    expr {hypot($dx, $dy)}
+}
+
+proc master_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        lappend shapes [list {} [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $shapes
+}
+
+# Centre of the best landing on an output, in the master's coordinates
+proc best_landing {master pin} {
+    lassign $::pad_half pad_x pad_y
+    set shapes [master_shapes $master]
+    set best {}
+    set best_score -1e9
+    foreach shape $shapes {
+        lassign $shape name layer x0 y0 x1 y1
+        if {$name ne $pin || $layer ne "li1"} continue
+        for {set x [expr {$x0 + $::mcon_half}]} {$x <= $x1 - $::mcon_half} {incr x 10} {
+            for {set y [expr {$y0 + $::mcon_half}]} {$y <= $y1 - $::mcon_half} {incr y 10} {
+                set cut [list [expr {$x - $::mcon_half}] [expr {$y - $::mcon_half}] [expr {$x + $::mcon_half}] [expr {$y + $::mcon_half}]]
+                set pad [list [expr {$x - $pad_x}] [expr {$y - $pad_y}] [expr {$x + $pad_x}] [expr {$y + $pad_y}]]
+                set score 1e9
+                foreach other $shapes {
+                    lassign $other other_name other_layer
+                    if {$other_name eq $pin} continue
+                    if {$other_layer eq "li1"} {
+                        set score [expr {min($score, [box_gap $cut [lrange $other 2 5]] - $::li1_space)}]
+                    } elseif {$other_layer eq "met1"} {
+                        set score [expr {min($score, [box_gap $pad [lrange $other 2 5]] - $::met1_space)}]
+                    }
+                }
+                if {$score > $best_score} {
+                    set best_score $score
+                    set best [list $x $y]
+                }
+            }
+        }
+    }
+    if {$best_score < 0} { error "spares: no clear mcon landing on [$master getName]/$pin" }
+    return $best
+}
+
+set landings {}
 set blockages 0
 foreach spare $spare_cells {
     set inst [$block findInst [lindex $spare 0]]
     set master [$inst getMaster]
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set origin [$inst getBBox]
     foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
         if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] ne "NULL"} continue
-        set widest {}
-        set widest_area 0
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[[$box getTechLayer] getName] ne "li1"} continue
-                set area [expr {[$box getDX] * [$box getDY]}]
-                if {$area > $widest_area} {
-                    set widest_area $area
-                    set widest [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-        }
-        if {![llength $widest]} { error "spares: [$inst getName]/[[$iterm getMTerm] getName] has no li1 shape" }
-        lassign $widest x0 y0 x1 y1
-        set x [expr {($x0 + $x1) / 2}]
-        set y [expr {($y0 + $y1) / 2}]
+        set key [$master getName]/$pin
+        if {![dict exists $landings $key]} { dict set landings $key [best_landing $master $pin] }
+        lassign [dict get $landings $key] x y
+        set width [$master getWidth]
+        set height [$master getHeight]
         switch [$inst getOrient] {
             R0 {}
             MX { set y [expr {$height - $y}] }
@@ -92,10 +142,12 @@ foreach spare $spare_cells {
             R180 { set x [expr {$width - $x}]; set y [expr {$height - $y}] }
             default { error "spares: [$inst getName] has orientation [$inst getOrient]" }
         }
+        set origin [$inst getBBox]
         set x [expr {[$origin xMin] + $x}]
         set y [expr {[$origin yMin] + $y}]
-        odb::dbObstruction_create $block $met1 [expr {$x - $landing_half}] [expr {$y - $landing_half}] \
-            [expr {$x + $landing_half}] [expr {$y + $landing_half}]
+        lassign $pad_half pad_x pad_y
+        odb::dbObstruction_create $block $met1 [expr {$x - $pad_x - $met1_space}] [expr {$y - $pad_y - $met1_space}] \
+            [expr {$x + $pad_x + $met1_space}] [expr {$y + $pad_y + $met1_space}]
         incr blockages
     }
 }
