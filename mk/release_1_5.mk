@@ -193,9 +193,12 @@ R15_CHECK_VARS := CHECKS=$(R15_CHECKS) CHECK_DB=$(R15_DB) CHECK_SPEF=$(F15)/reco
 	SIGNOFF_DIR=$(R15_SIGNOFF) GATE_CHECK_NETLIST_PLACEMENT=$(F15)/recover/$(TOP).v \
 	SPARE_TABLE_DEF=$(F15)/recover/$(TOP).def SPARE_TABLE=$(R15_RUNS)/spare_table.txt
 
+# The project's checks run on the layout whatever the sign-off's verdict, and the target keeps the worse result.
 signoff-1.5: sources-1.5 layout-1.5 handoff-1.5
-	signoff run signoff/$(TOP)_1_5.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(R15_SIGNOFF)
-	$(MAKE) checks-final-1.5
+	status=0; \
+	signoff run signoff/$(TOP)_1_5.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(R15_SIGNOFF) || status=$$?; \
+	$(MAKE) checks-final-1.5 || status=1; \
+	exit $$status
 
 # The scan shift testbench starts from a reset with scan_en low, so that every channel is disabled and every
 # gate's functional enable is low when shifting begins: only the test enable then brings the scan clock through.
