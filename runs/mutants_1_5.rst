@@ -95,5 +95,15 @@ shared with other runs. Bench and coverage passed::
           note: the runs took 48 s in all; over 40 s makes gatesim and mutants slow
   PASS  coverage     3 of 3 items passed, 2005 s
 
+The mutant check caught mutant 18 in ``test=shift`` and reached both bars. Its only failed item is the pending row
+for the mutants, which must now be removed from the pending list::
+
+  FAIL  mutants      2 of 3 items passed, 3358 s
+          fail pending/*: nothing fails under the pending row crx_top_1_5:mutants: remove the row
+  all:     86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+  control: 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+
+The survivors it lists are 8, 9, 10 and 22 over all modules and 90, 91, 95, 100 and 105 in control logic, as above.
+
 The ``shift`` run ended at 19.8 us in 0.006 s of wall time (0.023 s in the release run, which had more load beside
 it), so the added phase costs nothing that the machine's load does not hide.
