@@ -88,7 +88,7 @@ The figures of this bench come from a build of the release's mutant netlist with
 Sign-off run
 ------------
 
-The sign-off command ran lock, design, bench, coverage and mutants on commit 2a3c5b1 at 4 threads, on a machine
+The sign-off command ran lock, design, bench, coverage and mutants on commit 5f95f51 at 4 threads, on a machine
 shared with other runs. Bench and coverage passed::
 
   PASS  bench        17 of 17 items passed, 1985 s
