@@ -133,7 +133,8 @@ supply pins are 1.1's, and the abstract equals 1.1's pin for pin and is checked 
 input of the scan clock, with the scan ports' budget (see Scan). The clock insertion delays below are 1.5's.
 
 ``REVISION`` reads ``0x00000105``. The spare cells are placed with the layout, 81 groups of the same twelve kinds,
-named and tied off as in 1.4.
+named and tied off as in 1.4. Each open spare output has a met1 blockage in the DEF over one mcon landing, which kept
+the router off it. A metal-only change removes the blockage of an output it uses.
 
 Physical
 --------

@@ -598,7 +598,9 @@ that every point of that area lies within 200 um of a spare of each kind. Each g
 ``sdfxtp_1`` and a ``conb_1``. Every input of a group, the flop's clock, data and scan pins included, sits on the
 tie cell's low output, and the outputs are open, so the spares toggle nothing, join no clock tree and stay out of
 the scan chains. A spare's pins are on li1 and are reached through mcon, and a held met1 wire over a pin would shut
-it in, so the groups take only sites that no met1 signal wire crosses. The groups also keep clear of the rx capture
+it in, so the groups take only sites that no met1 signal wire crosses. Release 1.5 places its groups before the
+clock trees instead, and a met1 blockage over one landing of each open output keeps the router off it. The landing is
+the spot on the output's li1 farthest from the cell's other pins, so that the tie net still reaches the inputs. The groups also keep clear of the rx capture
 flops and the clock trunk. The project's checks exempt instances whose names start with ``spare_`` and nothing
 else.
 
