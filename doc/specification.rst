@@ -475,7 +475,7 @@ is bit-exact with the RTL for the filter bank, channel FFT and bin power, and de
 must decode to the same bytes. The top-level testbench was written from the specification, apart from the RTL. Its twelve runs are named in ``design.json``, and *Design review* names the run that covers each review row.
 Beyond those rows, ``rx_align`` covers lane misalignment and a stopped rx_clk, ``rx_reset`` also stops the PLL clocks
 inside its rx reset (the stop sequence of *Clocks, resets and modes*), ``registers`` the register rules,
-``shift`` the shift mode on the RTL, and ``sensitivity`` weak and noisy frames and a stall with four packets open.
+``shift`` the shift mode on the RTL and rx resets released in test mode, and ``sensitivity`` weak and noisy frames and a stall with four packets open.
 
 Sign-off is the installed ``signoff`` command. The project's own scripts cover what it does not measure: utilization and
 floorplan rules, clock insertion and skew per clock at both corners, the per-lane capture window, scan shift through every
