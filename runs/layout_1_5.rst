@@ -28,12 +28,48 @@ With the 5% late derate the latest sink is about 3.30 ns, 0.20 ns under the 3.5 
 0.67 ns against 0.7. Both are estimates from the flow's own report: the clock report has not yet run on this
 layout. Setup at ss is 1.014 ns and hold at ff 0.045 ns in func mode.
 
+Second layout
+-------------
+
+The first release run failed the clock-pin slew bar at tt (7,521 of 16,637 pins over 150 ps, the worst 241 ps).
+Our own reading of its routed layout at tt (the flow's extraction, the func constraints) put all but 15 of 8,066 pins
+over behind unit gates, and by the gate's bank the slew of an ``sdlclkp_4`` was:
+
+=============== ====== ================= =========================
+registers       gates  slew, median      slew, worst
+=============== ====== ================= =========================
+8               281    96 ps             140 ps
+10 to 11        6      101 to 114 ps     132 ps
+13 to 14        131    149 to 157 ps     208 ps
+18 to 22        329    177 to 221 ps     245 ps
+=============== ====== ================= =========================
+
+So a unit gate now drives at most 11 registers, and a larger bank is cut into as few parts as that allows (24 gives
+three parts of 8). We also tried keeping banks of 24 with a clock buffer below each gate of more than 11, which would
+have cost no clock power on the cycles the gate is shut. The buffer is a stage that the gates of inferred banks do
+not have, and the tree estimate went from 2.775 - 3.130 ns to 3.139 - 3.507 ns at ss without derates, over the cap,
+so it was dropped.
+
+Layout-1.5b (the flow of 2712bd1 in a development build at 8 threads, which the second release run rebuilds) makes
+819 unit-gate copies instead of 470. The tree estimate is unchanged at 2.775 to 3.130 ns, but the smaller banks come
+out early on the routed wires, and the route stage's clock ECO pads 497 branches against 71. Every one of those
+gates and pads toggles on each core edge, so power rises. On the flow's extraction 298 clock pins stay over 150 ps
+at tt: gates of 10 or 11 registers that spread widest (up to 187 ps), and SRAM gates whose buffer drives up to a
+millimetre of wire, four of which the clock ECO took down to a ``clkbuf_8`` or ``clkbuf_4`` to set their delay (up
+to 264 ps). Routed timing in func mode is +0.688 ns setup at ss and +0.039 ns hold at ff.
+
+The spare groups' open outputs now carry a met1 blockage over one mcon landing. A 0.6 um square at the middle of
+each output's widest shape left one output shut in (``spare_g41_a21oi/Y``, too close to its own inputs for an mcon)
+and made the router loop a tie net at the finish stage's wiring check. The landing is now the spot farthest from the
+cell's other pins, blocked as the mcon's met1 pad and the layer's spacing. The spare table passes on layout-1.5b
+(every spare pin reachable, the farthest point 193.9 um from a spare of its kind).
+
 Open points
 -----------
 
-- Shift mode misses setup at ss by 3.842 ns on five falling-edge rx capture flops: scan_en now arrives 16 ns after
-  the register mean, and its 5 ns buffer tree leaves no room in the half cycle to those flops.
-- The hand-off stops at the drop-in check, since both source constraints now differ from release 1.1's and the
-  written shift constraints differ beyond the reference pins.
-- The sign-off run, the project's checks and the power figure were still to come when this record was written.
-- The derated skew keeps only about 30 ps of margin.
+- Shift mode misses setup at ss on five falling-edge rx capture flops (3.923 ns on layout-1.5b's flow timing):
+  scan_en arrives 16 ns after the register mean, and its 5 ns buffer tree leaves no room in the half cycle.
+- About 300 clock pins stay over the tt slew bar on layout-1.5b. Smaller banks where the registers spread and a
+  repeater on the SRAM gates' long wires were not tried.
+- The gate copies and pads of the second layout raise the clock power, and no power recovery was tried.
+- The derated skew kept only about 30 ps of margin in the first layout.
