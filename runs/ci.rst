@@ -1,6 +1,16 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit 7ce9c99 (release 1.5's second layout flow and the bench's new test-mode rx
+reset phase), with an empty HOME and an empty build folder, 15 cores, beside the second release run of 1.5: exit 0 in
+40 min 43 s (2,443 s). Model self-test, then the bench through the sign-off command (design 14 of 14, bench 17 of
+17, coverage 3 of 3, mutants 2 of 2 with 26 of 30 over all modules), the unit benches, their bad copies and the SRAM
+assertion faults, beside the 1.5 RTL through the flow up to the stitched chains: 0 faults in func and shift mode, the
+early run on the stitched DEF (exceptions, sdc, constrained, placement), the stitched netlist EQUIVALENT to the RTL,
+and the floorplan and scan check (39,274 passed, 0 failed) and 544 clock gates with every test enable on scan_en.
+The mutants took 2,367 s of it, and the bench's runs 61 s in all (the sign-off's note asks for under 40 s), so CI
+stays far over the 20-minute aim; it was not timed alone.
+
 ``.ci/run`` in a fresh clone of commit 3f89850 (release 1.5's RTL and flow, with the mutants listed in
 ``signoff/pending``), with an empty HOME and an empty build folder, 15 cores, beside release 1.5's release run:
 exit 0 in 45 min 36 s. Model self-test, then release 1.5's bench through the sign-off command (design, bench 17 of
