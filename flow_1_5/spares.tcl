@@ -56,9 +56,10 @@ foreach spare $spare_cells {
 
 # Landing spots on the open outputs
 # An output stays open until an ECO needs it, so the router saw nothing there and ran other nets' met1 over eight of
-# them in the first 1.5 layout. Each output gets a met1 blockage over one mcon landing, its met1 pad and the layer's
-# spacing. The landing is the spot of the output's li1 farthest from the cell's other pins, so that the blockage
-# stays off the pins that the tie net reaches.
+# them in the first 1.5 layout. Each output gets a met1 blockage the size of one mcon landing's met1 pad, from which
+# the router keeps the layer's spacing. The landing is the spot of the output's li1 farthest from the cell's other
+# pins, so that the blockage stays off the pins that the tie net reaches, and at least a pad and that spacing inside
+# the cell's sides: blockages that reached the edge shut in 41 pins of neighbouring cells, and the router did not close.
 set met1 [[$db getTech] findLayer met1]
 set mcon_half 85
 set pad_half {145 115}
@@ -97,7 +98,9 @@ proc best_landing {master pin} {
     foreach shape $shapes {
         lassign $shape name layer x0 y0 x1 y1
         if {$name ne $pin || $layer ne "li1"} continue
-        for {set x [expr {$x0 + $::mcon_half}]} {$x <= $x1 - $::mcon_half} {incr x 10} {
+        set left [expr {max($x0 + $::mcon_half, $pad_x + $::met1_space)}]
+        set right [expr {min($x1 - $::mcon_half, [$master getWidth] - $pad_x - $::met1_space)}]
+        for {set x $left} {$x <= $right} {incr x 10} {
             for {set y [expr {$y0 + $::mcon_half}]} {$y <= $y1 - $::mcon_half} {incr y 10} {
                 set cut [list [expr {$x - $::mcon_half}] [expr {$y - $::mcon_half}] [expr {$x + $::mcon_half}] [expr {$y + $::mcon_half}]]
                 set pad [list [expr {$x - $pad_x}] [expr {$y - $pad_y}] [expr {$x + $pad_x}] [expr {$y + $pad_y}]]
@@ -146,8 +149,7 @@ foreach spare $spare_cells {
         set x [expr {[$origin xMin] + $x}]
         set y [expr {[$origin yMin] + $y}]
         lassign $pad_half pad_x pad_y
-        odb::dbObstruction_create $block $met1 [expr {$x - $pad_x - $met1_space}] [expr {$y - $pad_y - $met1_space}] \
-            [expr {$x + $pad_x + $met1_space}] [expr {$y + $pad_y + $met1_space}]
+        odb::dbObstruction_create $block $met1 [expr {$x - $pad_x}] [expr {$y - $pad_y}] [expr {$x + $pad_x}] [expr {$y + $pad_y}]
         incr blockages
     }
 }
