@@ -18,6 +18,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -check_only -output_drc $out/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 set faults [check_wiring]
 if {$faults > 0} { error "eco finish: $faults wiring faults" }
+set report [open $out/drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$violations > 0} { error "eco finish: $violations routing violations, see $out/drc.rpt" }
 
 # As in the 1.0 layout, the database and the DEF are written ahead of extraction, which drops the router's
 # patches.
