@@ -64,6 +64,10 @@ eco-1.4-test        8f406ec  metal-only ECO      0 (latch)  0      +0.045   0   
 eco-1.4-signoff     (d)      whole sign-off      0 (latch)  0      +0.045   0          0 (deck)  737,690      eco_1_4_test
 bench-1.5           c15d5a7  bench (new runs)    -          -      -        -          -         -            bench_1_5
 release-1.5         05fed92  make signoff        -3.925 (e) 0      +0.038   0          0 (deck)  -            release_1_5
+mutants-1.5         2a3c5b1  bench, mutants      -          -      -        -          -         -            mutants_1_5
+layout-1.5b         2712bd1  flow, spare table   -3.923 (e) 0      +0.039   0          81 router -            layout_1_5
+release-1.5b        7ce9c99  make signoff        -4.077 (e) 0      met      -          0 (deck)  -            release_1_5
+layout-1.5c         db555ce  flow, spare table   +0.758     0      +0.037   0          0         -            layout_1_5
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -123,7 +127,9 @@ spare groups. ``signoff.csv`` holds ``crx_top_1_4`` for 1.4 (release-1.4).
 goals), so the sign-off with the release bars was not run. ``release_1_5.rst`` records it, ``release_1_5/`` holds the
 project's checks run afterwards on its build, ``layout_1_5.rst`` the clock tree's planning, and ``detector_1_5.rst``,
 ``frame_number_1_5.rst``, ``scan_enable_1_5.rst`` and ``reset_bypass_1_5.rst`` the mends. ``signoff.csv`` holds
-``crx_top_1_5`` from release-1.5.
+``crx_top_1_5`` from release-1.5. ``mutants_1_5.rst`` records the bench's answer to the mutant survivors, and
+``release_1_5.rst`` also the second release run release-1.5b, whose layout (layout-1.5b) fails the antenna and
+routing rules at the spares' blockages, and layout-1.5c, the mended flow, which has had no sign-off run.
 
 (d) the metal-only ECO test's layout (``make metal-eco-signoff`` at f187cc0, the stage of 8f406ec), with
 ``signoff/crx_top_1_4_eco.toml``, run eco-1.4-signoff; SIGNOFF FAIL on the checks that the test's mutant fails by design.

@@ -64,6 +64,14 @@ and made the router loop a tie net at the finish stage's wiring check. The landi
 cell's other pins, blocked as the mcon's met1 pad and the layer's spacing. The spare table passes on layout-1.5b
 (every spare pin reachable, the farthest point 193.9 um from a spare of its kind).
 
+Those blockages, squares of the pad and the spacing, often sat at the cell's side, where they shut in 41 pins of
+neighbouring cells: layout-1.5b's route left 81 violations, each against a blockage, and the router's antenna repair
+never ran, so 484 nets break the antenna rules (release-1.5b, ``release_1_5.rst``). The spare table could not see
+this, since it reads wires, not blockages. Each blockage is now the pad alone, from which the router keeps its
+spacing, at least a pad and that spacing inside the cell's sides. Layout-1.5c (the flow of db555ce in the same
+development build) routes with 0 violations and repairs 457 antenna nets with jumpers, leaving 0. The spare table
+passes, and the flow's timing is +0.758 ns setup at ss and +0.037 ns hold at ff in func mode.
+
 Open points
 -----------
 

@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 is commit 05fed92: the 1.5 RTL (the detectors' window sums and sign-change search, the frame-end step
+Release 1.5 has had two release runs. The first, release-1.5, was on commit 05fed92: the 1.5 RTL (the detectors' window sums and sign-change search, the frame-end step
 of the frame number, the detector's hold assertion and the test-mode reset bypass) laid out anew on release 1.0's
 outline, pins, SRAM places and grid, with ``signoff/crx_top_1_5.toml`` (the locked limits, the shared settings and a
 goal of at most 100 mW on ``power_mw``). The release run, release-1.5 in the run table, is ``make signoff
@@ -57,6 +57,48 @@ Mutant survivors: 8 (a counter bit of FRAMES_ABORTED), 9 and 22 (survivors of ea
 detector's gain reset on ``rst``), 18 (the rx reset's test-mode release), and in control logic 90, 91 and 100 (the
 detector's stale-sample flag, the reference of the largest projection and the relaunch counter's reset on arming),
 95 (the symbol buffer's overrun reset) and 105 (the channel converter's interpolate flag).
+
+
+Second release run
+------------------
+
+Release-1.5b is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a fresh clone of 7ce9c99 with an empty build
+folder, started at 17:40 beside a CI run. The RTL is 05fed92's. The changes are the bench's test-mode rx reset
+phase (``mutants_1_5.rst``), unit gates of at most 11 registers, met1 blockages over the spares' open outputs
+(``layout_1_5.rst``), the decoder-path check's bound on a route, and the project's checks running whatever the
+sign-off's verdict. Its layout is layout-1.5b's, DEF for DEF::
+
+  unit gates: 118 gates, 819 copies in compact banks
+  spares: 972 cells on 81 tie nets, 972 met1 blockages on open outputs, nothing else moved
+  [WARNING DRT-9934] 41 pins can be entered only through a routing blockage or too near one
+  [WARNING DRT-9910] 81 violations are left after 18 rounds; this layout does not close.
+  [INFO ANT-0002] Found 484 net violations.
+  6b4ab7d389ac9e953daa5e9df7e25ded227f52f51ec8b722c475762746783ed8  build/1_5/handoff/crx_top.gds
+  crx_top.lef against the 1.5 GDS: lef-gds: 181 pins, 475 pin shapes, 0 faults
+  views: PASS, capture window: PASS
+
+The blockages were squares of the mcon's met1 pad and the met1 spacing, at the spot of each output farthest from
+its cell's other pins, which is often at the cell's side. There they shut in 41 pins of neighbouring cells, the
+route never closed, and the router's antenna repair, which runs only once the route is clean, never ran. The flow
+did not stop, since only the finish stage's wiring check was fatal. The sign-off ran from about 18:40::
+
+  PASS  design 14/14, size 2/2, structure 7/7, equiv 6/6, bench 17/17, crossings 10/10, coverage 3/3,
+        placement 4/4, parasitics 3/3, electrical 19/19, corners 12/12, grid 7/7, power 5/5, rtl 7/7, ir 2/2,
+        exceptions 3/3, sdc 24/24, constrained 19/19, drc 3/3, lvs 12/12, macros 15/15, gatesim 24/24
+  FAIL  antenna      0 of 1: 484 nets break an antenna rule (m_axis_tready on met3 at input6884/A, ratio 580.62)
+  FAIL  routing      5 of 7: Metal_Spacing/met1 12 and Short/met1 48, each against a blockage
+  OPEN  slack        40 of 42: setup/shift/ss -4.0769 ns, setup/shift/tt -0.61462 ns (scan_en, 5 endpoints)
+  OPEN  clocks       13 of 16: slew/func and slew/shift at tt 174.91 ps, 152 of 16637 pins
+                     (u_ddc.g_capture[3].sample0_i[6]); port_skew/shift/ss 2.0117 ns
+
+The sum of the power table and the 6 mW of each SRAM gives 104.65 mW (101.92 in release-1.5). RESULT_LINE
+
+Two commits followed. db555ce makes each blockage the size of the met1 pad alone, since the router keeps its spacing
+from a blockage, and keeps it at least a pad and that spacing inside the cell's sides. c77d571 stops the finish
+stage when the router's check finds any violation (the regexp gives 81 on release-1.5b's report and 0 on
+release-1.5's). Layout-1.5c, that flow in the development build, routes with 0 violations after its antenna repair
+(457 nets given jumpers), its final check finds 0 antenna nets, the spare table passes, and the flow's timing is
++0.758 ns setup at ss and +0.037 ns hold at ff in func mode. It has had no sign-off run.
 
 Not run
 -------
