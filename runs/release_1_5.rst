@@ -91,7 +91,13 @@ did not stop, since only the finish stage's wiring check was fatal. The sign-off
   OPEN  clocks       13 of 16: slew/func and slew/shift at tt 174.91 ps, 152 of 16637 pins
                      (u_ddc.g_capture[3].sample0_i[6]); port_skew/shift/ss 2.0117 ns
 
-The sum of the power table and the 6 mW of each SRAM gives 104.65 mW (101.92 in release-1.5). RESULT_LINE
+Then mutants passed (2 of 2, 26 of 30 over all modules) and the goals stayed open on power_mw::
+
+  figures: bench_symbol_cycles=2435 synth_cells=70904 power_mw=104.65 setup_slack_ns=-4.0769 hold_slack_ns=0.040862
+  SIGNOFF FAIL crx_top_1_5 (not signed off): 23 passed; failed: routing, antenna; open: slack, clocks, goals
+
+Power is 104.65 mW against 101.92 in release-1.5. The 15 figures went to ``signoff.csv`` as ``crx_top_1_5``, in
+place of release-1.5's, which are given above. The sign-off with the release bars was not run.
 
 Two commits followed. db555ce makes each blockage the size of the met1 pad alone, since the router keeps its spacing
 from a blockage, and keeps it at least a pad and that spacing inside the cell's sides. c77d571 stops the finish
