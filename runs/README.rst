@@ -130,6 +130,7 @@ project's checks run afterwards on its build, ``layout_1_5.rst`` the clock tree'
 ``crx_top_1_5`` from release-1.5. ``mutants_1_5.rst`` records the bench's answer to the mutant survivors, and
 ``release_1_5.rst`` also the second release run release-1.5b, whose layout (layout-1.5b) fails the antenna and
 routing rules at the spares' blockages, and layout-1.5c, the mended flow, which has had no sign-off run.
+``release_1_5b/`` holds the project's checks from release-1.5b's target, power tables and comparison with 1.4.
 
 (d) the metal-only ECO test's layout (``make metal-eco-signoff`` at f187cc0, the stage of 8f406ec), with
 ``signoff/crx_top_1_4_eco.toml``, run eco-1.4-signoff; SIGNOFF FAIL on the checks that the test's mutant fails by design.

@@ -99,6 +99,13 @@ Then mutants passed (2 of 2, 26 of 30 over all modules) and the goals stayed ope
 Power is 104.65 mW against 101.92 in release-1.5. The 15 figures went to ``signoff.csv`` as ``crx_top_1_5``, in
 place of release-1.5's, which are given above. The sign-off with the release bars was not run.
 
+The target then ran the project's checks on the layout, and every one passed: scan shift, the four-state reset on RTL
+and netlist, the clock report with derates (clk_core 3.417 ns latest sink and 0.665 ns skew at ss), capture window,
+shift skew, SRAM and decoder paths (with the bad copy failing), the spare table (every pin reachable, since it reads
+wires and not blockages) and the model check. The power tables put the clock class at 22.04 mW against 13.76 in 1.4,
+the sequential at 15.55 against 14.62. Their tables are in ``release_1_5b/``. The whole target took 180 min 38 s and
+ended with exit 2 on the sign-off's verdict.
+
 Two commits followed. db555ce makes each blockage the size of the met1 pad alone, since the router keeps its spacing
 from a blockage, and keeps it at least a pad and that spacing inside the cell's sides. c77d571 stops the finish
 stage when the router's check finds any violation (the regexp gives 81 on release-1.5b's report and 0 on
