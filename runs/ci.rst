@@ -1,6 +1,17 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit eb7b1bb (the bench with one process for each run), with an empty HOME, a
+bare environment (``env -i`` with the path and the kit's location) and an empty build folder, 15 cores, beside the
+sign-off of release-1.5c: exit 0 in 14 min 27 s (867 s). Model self-test, then the bench through the sign-off
+command (design 14 of 14, bench 17 of 17, coverage 3 of 3, mutants 2 of 2 with the same nine survivors as on
+7ce9c99), the unit benches, their bad copies and the SRAM assertion faults, beside the 1.5 RTL through the flow up to
+the stitched chains: 0 faults in func and shift mode, the early run on the stitched DEF (exceptions, sdc,
+constrained, placement), the stitched netlist EQUIVALENT to the RTL, the floorplan and scan check (39,274 passed, 0
+failed) and 544 clock gates with every test enable on scan_en. The mutants took 818 s against 2,367 s on 7ce9c99,
+because the bench now builds in about a minute instead of seven, and the bench's runs took 41 s in all, just over
+the 40 s that the sign-off's note asks for.
+
 ``.ci/run`` in a fresh clone of commit 7ce9c99 (release 1.5's second layout flow and the bench's new test-mode rx
 reset phase), with an empty HOME and an empty build folder, 15 cores, beside the second release run of 1.5: exit 0 in
 40 min 43 s (2,443 s). Model self-test, then the bench through the sign-off command (design 14 of 14, bench 17 of
