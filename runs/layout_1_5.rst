@@ -70,7 +70,9 @@ never ran, so 484 nets break the antenna rules (release-1.5b, ``release_1_5.rst`
 this, since it reads wires, not blockages. Each blockage is now the pad alone, from which the router keeps its
 spacing, at least a pad and that spacing inside the cell's sides. Layout-1.5c (the flow of db555ce in the same
 development build) routes with 0 violations and repairs 457 antenna nets with jumpers, leaving 0. The spare table
-passes, and the flow's timing is +0.758 ns setup at ss and +0.037 ns hold at ff in func mode.
+passes, and the flow's timing is +0.758 ns setup at ss and +0.037 ns hold at ff in func mode. The third release run,
+release-1.5c, rebuilt this flow from a fresh clone, and the sign-off found no antenna net and no routing fault in it
+(``release_1_5.rst``).
 
 Open points
 -----------

@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 has had two release runs. The first, release-1.5, was on commit 05fed92: the 1.5 RTL (the detectors' window sums and sign-change search, the frame-end step
+Release 1.5 has had three release runs. The first, release-1.5, was on commit 05fed92: the 1.5 RTL (the detectors' window sums and sign-change search, the frame-end step
 of the frame number, the detector's hold assertion and the test-mode reset bypass) laid out anew on release 1.0's
 outline, pins, SRAM places and grid, with ``signoff/crx_top_1_5.toml`` (the locked limits, the shared settings and a
 goal of at most 100 mW on ``power_mw``). The release run, release-1.5 in the run table, is ``make signoff
@@ -111,7 +111,65 @@ from a blockage, and keeps it at least a pad and that spacing inside the cell's 
 stage when the router's check finds any violation (the regexp gives 81 on release-1.5b's report and 0 on
 release-1.5's). Layout-1.5c, that flow in the development build, routes with 0 violations after its antenna repair
 (457 nets given jumpers), its final check finds 0 antenna nets, the spare table passes, and the flow's timing is
-+0.758 ns setup at ss and +0.037 ns hold at ff in func mode. It has had no sign-off run.
++0.758 ns setup at ss and +0.037 ns hold at ff in func mode. The third release run is of that flow.
+
+Third release run
+-----------------
+
+Release-1.5c is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a fresh clone of 383bfe4 (the flow of db555ce
+and c77d571, the RTL of 05fed92) with an empty build folder, from 21:27 beside a development bench build and a CI
+run. Synthesis to hand-off took 34 min (21:27 to 22:01). The route closed with no violation after the router's
+antenna repair, which gave 457 nets jumpers, and its final check found no antenna net, as in layout-1.5c of the
+development build::
+
+  unit gates: 118 gates, 819 copies in compact banks
+  spares: 972 cells on 81 tie nets, 972 met1 blockages on open outputs, nothing else moved
+  c2543b25bfd646fb8f522176093ff80fec3fb6fb38d22f19eb07504f90c67167  build/1_5/handoff/crx_top.gds
+  crx_top.lef against 1.1's: 181 and 181 pins; differences in shapes, layers, direction or use: none
+  crx_top.lef against the 1.5 GDS: lef-gds: 181 pins, 475 pin shapes, 0 faults
+  views: PASS, capture window: PASS, model check: PASS
+
+The sign-off command took 67 min (22:01 to 23:08)::
+
+  PASS  design 14/14, size 2/2, structure 7/7, equiv 6/6, crossings 10/10, antenna 1/1, bench 17/17,
+        placement 4/4, lvs 12/12, rtl 7/7, grid 7/7, electrical 19/19, parasitics 3/3, corners 12/12, power 5/5,
+        routing 6/6, exceptions 3/3, sdc 24/24, constrained 19/19, ir 2/2, drc 3/3, macros 15/15,
+        coverage 3/3, gatesim 24/24, mutants 2/2
+  OPEN  slack        40 of 42: setup/shift/ss -4.0763 ns, setup/shift/tt -0.61133 ns (scan_en to
+                     u_capture.fall_frame$_DFF_N_/SCE, 5 of 53281 endpoints)
+  OPEN  clocks       13 of 16: slew/func and slew/shift at tt 179.33 ps (u_stf2.fill[6]$_SDFFE_PP0P_/CLK),
+                     175 of 16637 pins over; port_skew/shift/ss/scan_clk 2.0219 ns (487 of 16629 registers over)
+  OPEN  goals        4 of 5: power_mw 104.6 (at most 100)
+  figures: bench_symbol_cycles=2435 synth_cells=70904 power_mw=104.6 setup_slack_ns=-4.0763 hold_slack_ns=0.03647
+  SIGNOFF OPEN crx_top_1_5 (not signed off): 25 passed; open: slack, clocks, goals
+
+Every item that fails is on the pending list, so the verdict is OPEN and the target went on to the project's checks.
+Each passed: scan shift, the four-state reset on RTL and netlist, the clock report with derates, capture window,
+shift skew (every case to 19.8 ns passes, and the 20.2 ns cases fail as they must), SRAM paths, decoder paths (the
+bad copy failing), the clock gates, and the spare table. Their tables, as the target wrote them into
+``release_1_5/``, are in ``release_1_5c/``. The whole target ended with exit 0 after 103 min 6 s. The 15 figures
+went to ``signoff.csv`` as ``crx_top_1_5`` in place of release-1.5b's. The sign-off with the release bars was not
+run, since the items under the pending rows would fail it.
+
+====================================== ==================== ==================== ====================
+Figure                                 release-1.5          release-1.5b         release-1.5c
+====================================== ==================== ==================== ====================
+verdict                                FAIL                 FAIL                 OPEN
+antenna nets / routing rules           0 / 0                484 / 60             0 / 0
+shift setup, scan_en (ss / tt)         -3.925 / -0.533 ns   -4.077 / -0.615 ns   -4.076 / -0.611 ns
+scan_en port skew (ss)                 1.912 ns             2.012 ns             2.022 ns
+clock pins over 150 ps at tt           7,521 (241.0 ps)     152 (174.9 ps)       175 (179.3 ps)
+clk_core insertion / skew, ss, derated 3.302 / 0.667 ns     3.417 / 0.665 ns     3.421 / 0.659 ns
+hold (ff)                              +0.038 ns            +0.041 ns            +0.036 ns
+power at the workload                  101.92 mW            104.65 mW            104.60 mW
+mutants over all                       25 of 30             26 of 30             26 of 30
+====================================== ==================== ==================== ====================
+
+The clock class is 22.09 mW of the 104.60 (``release_1_5c/power_compare.txt``). Of the clock tree's own cells, the
+route stage's clock ECO pads come to about 3.2 mW in the sign-off's power table (672 ``clkbuf_2``, 105
+``clkbuf_4`` and 123 delay buffers), and the drivers of the unit gates' banks to about 2.9 mW (95 ``clkbuf_16``).
+The pads bring early branches, mostly the small banks, up to the tree's mean, since the derated skew leaves the raw
+arrivals only about 0.37 ns of spread. The slew pins over the bar are again behind unit gates of 10 or 11 registers.
 
 Not run
 -------
