@@ -1,6 +1,12 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit ddab8b2 (eb7b1bb's bench and flow with release-1.5c's records and pending
+rows), with an empty HOME, a bare environment and an empty build folder, 15 cores, nothing else running: exit 0 in
+13 min 19 s (799 s), with the results of the run on eb7b1bb below (bench 17 of 17, mutants 2 of 2, the stitched
+netlist EQUIVALENT to the RTL, the floorplan and scan check 39,274 passed and 0 failed, 544 clock gates with every
+test enable on scan_en). The mutants took 748 s.
+
 ``.ci/run`` in a fresh clone of commit eb7b1bb (the bench with one process for each run), with an empty HOME, a
 bare environment (``env -i`` with the path and the kit's location) and an empty build folder, 15 cores, beside the
 sign-off of release-1.5c: exit 0 in 14 min 27 s (867 s). Model self-test, then the bench through the sign-off
