@@ -39,22 +39,36 @@ proc eco_branches {} {
     return $branches
 }
 
-# Register branches: each tap and clock gate below the quarters, found through the delay cells in front
-# of it, with its sinks and whether it has any such cells
+# Register branches: each tap, group driver and clock gate below the quarters and the centre's gate inverters,
+# found through the delay cells in front of it, with its sinks and whether it or its group driver has any such
+# cells
 proc register_branches {} {
     set branches {}
-    foreach inst [$::block getInsts] {
-        if {![regexp {^clock_(quarter|gates)_[0-9]+$} [$inst getName]]} continue
+    # Quarters and the centre's gate inverters come before the group drivers below them, so that a group is set
+    # before its gates.
+    set roots {}
+    foreach pattern {{^clock_quarter_[0-9]+$} {^clock_centre_gates_[0-9]+[A-Z]?$} {^clock_gates_[0-9]+$}} {
+        foreach inst [$::block getInsts] {
+            if {[regexp $pattern [$inst getName]]} { lappend roots $inst }
+        }
+    }
+    foreach inst $roots {
         set output [$inst findITerm Y]
         if {$output eq "NULL"} { set output [$inst findITerm X] }
+        # A group driver's delay cells delay its gates too.
+        set above 0
+        if {[string match clock_gates_* [$inst getName]]} {
+            set driver [[[$inst findITerm A] getNet] getFirstOutput]
+            set above [string match clock_pad* [[$driver getInst] getName]]
+        }
         foreach iterm [[$output getNet] getITerms] {
             if {![$iterm isInputSignal]} continue
-            set padded 0
+            set padded $above
             set first $iterm
             while {[string match clock_pad* [[$first getInst] getName]]} {
                 set first [lindex [lmap load [[[[$first getInst] findITerm X] getNet] getITerms] { if {[$load isInputSignal]} { set load } else continue }] 0]
             }
-            if {[string match clock_sram_* [[$first getInst] getName]]} continue
+            if {[regexp {^clock_(sram|centre)_} [[$first getInst] getName]]} continue
             while {[string match clock_pad* [[$iterm getInst] getName]]} {
                 set padded 1
                 set iterm [lindex [lmap load [[[[$iterm getInst] findITerm X] getNet] getITerms] { if {[$load isInputSignal]} { set load } else continue }] 0]
@@ -154,14 +168,15 @@ proc eco_better {offset than low high} {
 
 set eco_report [open $out/clock_eco.rpt w]
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(pad|sram_|tap_)} [$inst getName]]} {
+    if {[regexp {^clock_(pad|sram_|tap_|gates_)} [$inst getName]]} {
         unset_dont_touch [$inst getName]
     }
 }
-# The quarters' nets feed the register branches, whose first delay cell may be taken out.
+# The nets of the quarters, the centre's gate inverters and the group drivers feed the register branches, whose
+# first delay cell may be taken out.
 set branch_nets {}
 foreach net [$block getNets] {
-    if {[regexp {^clock_(quarter|gates)_[0-9]+_net$} [$net getName]]} {
+    if {[regexp {^clock_(quarter_[0-9]+|centre_gates_[0-9]+[A-Z]?|gates_[0-9]+)_net$} [$net getName]]} {
         lappend branch_nets [$net getName]
         unset_dont_touch [$net getName]
     }
@@ -279,7 +294,7 @@ global_route -end_incremental
 detailed_route -output_drc $out/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(pad|sram_|tap_)} [$inst getName]]} {
+    if {[regexp {^clock_(pad|sram_|tap_|gates_)} [$inst getName]]} {
         set_dont_touch [$inst getName]
     }
 }

@@ -20,6 +20,21 @@ proc pin_centre {iterm} {
     list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
 }
 
+# Registers behind a gate's clock net, through the clock buffers of its banks
+proc registers_behind {net} {
+    set count 0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set output [[$load getInst] findITerm X]
+        if {[string match *__clkbuf_* [[[$load getInst] getMaster] getName]] && $output ne "NULL"} {
+            incr count [registers_behind [$output getNet]]
+        } else {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Each load of a clock port is a register, a latch, an SRAM clock pin, a clock gate or an inverter. A gate's weight is
 # the number of registers behind it, so that the plan balances the trunk by the registers it serves.
 set file [open $out/sinks.tsv w]
@@ -36,10 +51,7 @@ foreach clock {clk_core clk_ctl rx_clk} {
             set kind macro
         } elseif {[string match *dlclkp* [$master getName]]} {
             set kind gate
-            set weight 0
-            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-                if {[$load isInputSignal]} { incr weight }
-            }
+            set weight [registers_behind [[$inst findITerm GCLK] getNet]]
         } elseif {[string match *dlx* [$master getName]]} {
             set kind latch
         } elseif {[regexp {__(clk)?(inv|buf)_} [$master getName]]} {

@@ -5,6 +5,7 @@ import argparse
 import csv
 import json
 import math
+import sys
 from pathlib import Path
 
 CLOCK = "clk_core"
@@ -83,7 +84,7 @@ def unit_groups(sinks):
 
 def regions(parts):
     """Groups of unit gates halved by their centroids along the longer side until each region has at most
-    UNIT_GROUPS_PER_ROOT groups."""
+    UNIT_GROUPS_PER_ROOT groups, or as many as --unit-groups-per-root gives."""
     if len(parts) <= UNIT_GROUPS_PER_ROOT:
         return [parts]
     points = [centroid(part) for part in parts]
@@ -175,7 +176,10 @@ def main():
     parser.add_argument("--plan", required=True, help="floorplan (JSON)")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
+    parser.add_argument("--unit-groups-per-root", type=int, default=12,
+                        help="groups of unit gates below each of the centre's gate inverters")
     args = parser.parse_args()
+    globals()["UNIT_GROUPS_PER_ROOT"] = args.unit_groups_per_root
 
     plan = json.loads(Path(args.plan).read_text())
     core = plan["core"]
@@ -244,6 +248,8 @@ def main():
             unit_drivers.append((name, parts[0]))
             continue
         shares = regions(parts)
+        if len(shares) > 8:
+            sys.exit(f"quarter {quarter}: {len(shares)} inverters for its unit gates, more than eight")
         for letter, share in zip("ABCDEFGH", shares):
             root = f"clock_centre_gates_{quarter}{letter if len(shares) > 1 else ''}"
             buffers.append({"name": root, "at": centroid([sink for part in share for sink in part]), "parent": half})

@@ -94,6 +94,11 @@ foreach sink $clock_sinks {
     $iterm connect [$block findNet ${driver}_net]
 }
 
+# A release's own script can change the sinks' drivers before the trees are built (sinks_connected).
+if {[llength [info procs sinks_connected]]} {
+    sinks_connected
+}
+
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
 }
@@ -236,12 +241,14 @@ estimate_parasitics -placement
 # Branch balance
 # Each tap and each clock gate starts a branch that the tree builder balanced on its own. Branches that
 # arrive early get delay at their input, up to the latest branch's mean.
-set quarter_nets [lmap buffer $trunk_buffers { if {[regexp {^clock_(quarter|gates)_} [lindex $buffer 0]]} { string cat [lindex $buffer 0] _net } else continue }]
+# A release's own script can name other drivers whose loads start branches (branch_drivers).
+if {![info exists branch_drivers]} { set branch_drivers {^clock_(quarter|gates)_} }
+set quarter_nets [lmap buffer $trunk_buffers { if {[regexp $branch_drivers [lindex $buffer 0]]} { string cat [lindex $buffer 0] _net } else continue }]
 proc branch_inputs {} {
     set inputs {}
     foreach net $::quarter_nets {
         foreach iterm [[$::block findNet $net] getITerms] {
-            if {[$iterm isInputSignal] && ![string match clock_sram_* [[$iterm getInst] getName]]} { lappend inputs $iterm }
+            if {[$iterm isInputSignal] && ![regexp {^clock_(sram|centre)_} [[$iterm getInst] getName]]} { lappend inputs $iterm }
         }
     }
     return $inputs

@@ -48,7 +48,9 @@ $(F15)/place/$(TOP).odb: $(F15)/stitch/$(TOP).odb $(call content,flow/place.tcl 
 	@grep '^unit gates:' $(F15)/place/unit_gates.log
 
 # Clock plan: 1.3's trunk, taps, gate drivers and groups, planned on the placement, with the groups of inferred gates
-# and of unit gates kept compact
+# and of unit gates kept compact. The unit gates hang on the centre's gate inverters themselves (flow_1_5/cts.tcl),
+# so each inverter takes the gates of R15_UNIT_GROUPS_PER_ROOT groups only.
+R15_UNIT_GROUPS_PER_ROOT := 6
 $(F15)/cts/sinks.tsv: $(F15)/place/$(TOP).odb $(call content,flow/clock_sinks.tcl flow_1_2/clock_sinks.tcl \
 		flow_1_3/clock_sinks.tcl $(PLACEMENT_COMMON))
 	mkdir -p $(F15)/cts
@@ -56,7 +58,7 @@ $(F15)/cts/sinks.tsv: $(F15)/place/$(TOP).odb $(call content,flow/clock_sinks.tc
 
 $(F15)/cts/trunk.tcl: $(F15)/cts/sinks.tsv $(call content,flow/clock_trunk.py flow_1_2/gate_taps.py flow_1_5/gate_taps.py)
 	python3 flow/clock_trunk.py --sinks $< --plan $(F15)/floorplan/plan.json --tcl $(F15)/cts/trunk_1_0.tcl \
-		--json $(F15)/cts/trunk.json
+		--json $(F15)/cts/trunk.json --unit-groups-per-root $(R15_UNIT_GROUPS_PER_ROOT)
 	python3 flow_1_5/gate_taps.py --trunk $(F15)/cts/trunk_1_0.tcl --sinks $< --gates $(F15)/cts/gate_sinks.tsv --tcl $@
 
 # Spare groups in free sites of the placement, clear of the rx capture flops and the planned clk_core trunk, their
