@@ -69,6 +69,9 @@ layout-1.5b         2712bd1  flow, spare table   -3.923 (e) 0      +0.039   0   
 release-1.5b        7ce9c99  make signoff        -4.077 (e) 0      met      -          0 (deck)  -            release_1_5
 layout-1.5c         db555ce  flow, spare table   +0.758     0      +0.037   0          0         -            layout_1_5
 release-1.5c        383bfe4  make signoff        -4.076 (e) 0      +0.036   0          0 (deck)  -            release_1_5
+clock-1.5d (10)     (f)      clock trees         -          -      -        -          -         -            layout_1_5
+layout-1.5d         50e7aaa  flow, clock report  +0.771     0      +0.025   0          0         -            layout_1_5
+release-1.5d        50e7aaa  make signoff        -4.071 (e) 0      +0.025   0          0 (deck)  -            release_1_5
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed
@@ -125,14 +128,19 @@ sign-off command with the release bars on its build. ``release_1_4/`` holds the 
 spare groups. ``signoff.csv`` holds ``crx_top_1_4`` for 1.4 (release-1.4).
 
 (e) shift-mode scan_en at ss, listed in ``signoff/pending``; func-mode setup is met. ``release_1_5.rst`` records the
-three release runs of 1.5: release-1.5 (SIGNOFF FAIL on mutants, clocks and goals), release-1.5b (SIGNOFF FAIL on
-the antenna and routing rules at the spares' blockages) and release-1.5c (SIGNOFF OPEN, every failed item under its
-pending row). ``release_1_5/``, ``release_1_5b/`` and ``release_1_5c/`` hold the project's checks on each run's build,
-with power tables and the comparison with 1.4 from the last two. ``layout_1_5.rst`` records the clock tree's planning
-and layout-1.5b and layout-1.5c, the development builds of the second and third runs' flows, ``detector_1_5.rst``,
-``frame_number_1_5.rst``, ``scan_enable_1_5.rst`` and ``reset_bypass_1_5.rst`` the mends, and ``mutants_1_5.rst`` the
-bench's answer to the mutant survivors. ``signoff.csv`` holds ``crx_top_1_5`` from release-1.5c, and
-``crx_top_1_5_routed.png`` is its layout.
+four release runs of 1.5: release-1.5 (SIGNOFF FAIL on mutants, clocks and goals), release-1.5b (SIGNOFF FAIL on
+the antenna and routing rules at the spares' blockages), release-1.5c (SIGNOFF OPEN on slack, clocks and goals, every
+failed item under its pending row) and release-1.5d (SIGNOFF OPEN on the shift-mode scan_en items alone).
+``release_1_5/``, ``release_1_5b/``, ``release_1_5c/`` and ``release_1_5d/`` hold the project's checks on each run's
+build, with power tables and the comparison with 1.4 from the last three. ``layout_1_5.rst`` records the clock tree's
+planning and layout-1.5b, layout-1.5c and layout-1.5d, the development builds of the last three runs' flows, with
+the clock trials of the fourth, ``detector_1_5.rst``, ``frame_number_1_5.rst``, ``scan_enable_1_5.rst`` and
+``reset_bypass_1_5.rst`` the mends, and ``mutants_1_5.rst`` the bench's answer to the mutant survivors.
+``signoff.csv`` holds ``crx_top_1_5`` from release-1.5d, and ``crx_top_1_5_routed.png`` is its layout.
+
+(f) trials of the clock stage alone on release-1.5c's synthesis and placement, with uncommitted versions of the clock
+scripts between f3d96f5 and 50e7aaa; ten are in ``layout_1_5.rst``, and the last of them is the stage that 50e7aaa
+builds.
 
 (d) the metal-only ECO test's layout (``make metal-eco-signoff`` at f187cc0, the stage of 8f406ec), with
 ``signoff/crx_top_1_4_eco.toml``, run eco-1.4-signoff; SIGNOFF FAIL on the checks that the test's mutant fails by design.

@@ -1,6 +1,12 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit 50e7aaa (the clock change of release 1.5's fourth layout, which CI's flow
+up to the stitched chains does not reach), with an empty HOME, a bare environment and an empty build folder, 15
+cores, beside the fourth release run of 1.5: exit 0 in 14 min 17 s (857 s), with the results of the run on eb7b1bb
+below (bench 17 of 17, coverage 3 of 3, mutants 2 of 2, the stitched netlist EQUIVALENT to the RTL, the floorplan
+and scan check 39,274 passed and 0 failed). The mutants took 808 s, and the bench's runs 44 s in all.
+
 ``.ci/run`` in a fresh clone of commit ddab8b2 (eb7b1bb's bench and flow with release-1.5c's records and pending
 rows), with an empty HOME, a bare environment and an empty build folder, 15 cores, nothing else running: exit 0 in
 13 min 19 s (799 s), with the results of the run on eb7b1bb below (bench 17 of 17, mutants 2 of 2, the stitched

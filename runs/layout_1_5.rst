@@ -74,12 +74,66 @@ passes, and the flow's timing is +0.758 ns setup at ss and +0.037 ns hold at ff 
 release-1.5c, rebuilt this flow from a fresh clone, and the sign-off found no antenna net and no routing fault in it
 (``release_1_5.rst``).
 
+Third layout
+------------
+
+Release-1.5c measured 104.60 mW against the 100 mW goal. By the sign-off's power table its unit gates cost the
+most clock power for what they gate: 937 gate copies, one for each bank of at most 11 registers, their 95 group
+drivers (``clkbuf_16``) and 679 of the route stage's delay cells in front of them all toggled on every core edge,
+while 529 of the copies, the detectors' line gates, were open on about 0.6% of the workload's edges. The copies
+were there for the tt clock-pin slew, which an ``sdlclkp_4`` breaks above about 11 registers and which 175 pins
+still broke behind gates of 10 or 11 spread registers.
+
+Layout-1.5d keeps the banks and gives each a clock buffer of its own (``clkbuf_8`` above six registers, else
+``clkbuf_4``), which toggles only while its gate is open; up to four banks within 120 um share one gate. The
+buffer is a stage that the copies did not have, and on 1.5c's tree it made those branches 0.2 to 0.3 ns later than
+the rest, over the insertion cap. The gates therefore hang on the centre's gate inverters in front of the group
+drivers, which go: in 1.5c a group driver took about 0.34 ns at ss. The trials that led there ran the clock stage
+alone on release-1.5c's synthesis and placement, at 8 threads, from development builds of this flow's scripts
+(each row: clk_core's range of register arrival at ss without derates, on the placement's estimates, after the
+stage's padding):
+
+=============================================================== ============== ===============================
+Trial                                                           arrival, ns    cause of the latest branches
+=============================================================== ============== ===============================
+release-1.5c's stage as built                                   2.775 to 3.130 taps' trees
+gates per cluster of 8 banks on the centre's inverters          3.235 to 3.555 one inverter driving 61 gates
+  the same, an inverter for each two groups of gates            3.444 to 3.839 an inverter driving 15 (1.08 ns)
+clusters of 4 banks, group drivers on the quarters' inverters   3.128 to 3.590 quarter nets of 23 loads
+  an inverter of their own for each quarter on the centre       3.185 to 3.523 the centre's edge (0.43 ns)
+only line, DDC and FFT gates buffered, gates kept in place      3.083 to 3.470 one tap 0.3 ns later (plan moved)
+  the plan weighting a gate by the registers behind its buffers 2.999 to 3.443 buffered gates, 3.30 ns
+  buffered gates on the centre's inverters, 6 groups each       2.862 to 3.249 detect gates on loaded inverters
+  an inverter for each quarter's gate inverters on the trunk    3.040 to 3.371 the trunk's edge (0.69 ns)
+every unit gate buffered, on the centre's inverters, 6 groups   2.810 to 3.191 layout-1.5d
+  the same, 4 groups each                                       2.808 to 3.257 -
+=============================================================== ============== ===============================
+
+Layout-1.5d (the scripts of 50e7aaa, before its comments were edited, in a development build on release-1.5c's
+synthesis and placement, 8 threads) has 304 unit gates and 927 bank buffers in place of 937 gates; the route stage's
+clock ECO changed 194 branches (717 in 1.5c) and the layout carries 338 delay cells (922). It routes with no violation and no antenna net. On its recovered
+database the clock report gives clk_core 3.446 ns insertion and 0.695 ns skew at ss with derates, against caps of
+3.5 and 0.7 (1.5c: 3.421 and 0.659). The skew's margin is 5 ps: the earliest sinks are registers behind
+``sdlclkp_1`` inferred gates of one register, which 1.5c had too, and the latest are a line gate's banks that the
+ECO padded into its window. Our reading at tt (the flow's extraction, the func constraints) finds no register clock
+pin over 135 ps. Flow timing is +0.771 ns setup at ss and +0.025 ns hold at ff in func mode.
+
+Power was estimated with OpenROAD on the recovered layouts of release-1.5c and layout-1.5d alike, from tt
+parasitics and the activity of release-1.5c's sign-off workload (new clock pins taking their gate's activity):
+1.5c 50.99 mW and 1.5d 45.67 mW, without the SRAMs' stated 54 mW. The same estimate read 0.39 mW over the
+sign-off's 104.60 mW on 1.5c. By cell: unit gates 2.15 mW less, group drivers 2.89 mW less, delay cells 2.21 mW
+less, bank buffers 1.39 mW more (0.98 of it at the detect gates' banks, open about 40% of the time), the centre's
+inverters 0.34 mW more. The fourth release run, release-1.5d, rebuilt this flow from a fresh clone and repeated
+layout-1.5d stage for stage; its sign-off measured 99.34 mW and no clock pin over the slew bar (``release_1_5.rst``).
+
 Open points
 -----------
 
-- Shift mode misses setup at ss on five falling-edge rx capture flops (3.923 ns on layout-1.5b's flow timing):
-  scan_en arrives 16 ns after the register mean, and its 5 ns buffer tree leaves no room in the half cycle.
-- About 300 clock pins stay over the tt slew bar on layout-1.5b. Smaller banks where the registers spread and a
-  repeater on the SRAM gates' long wires were not tried.
-- The gate copies and pads of the second layout raise the clock power, and no power recovery was tried.
-- The derated skew kept only about 30 ps of margin in the first layout.
+- Shift mode misses setup at ss on five falling-edge rx capture flops (4.071 ns in release-1.5d): scan_en arrives
+  16 ns after the register mean, and its 5 ns buffer tree leaves no room in the half cycle.
+- clk_core's derated skew keeps 5 ps of margin against its 0.7 ns cap in release-1.5d. The earliest sinks are
+  registers behind inferred gates of one register (``sdlclkp_1``), which no stage of the flow pads, and the latest
+  a line gate's banks that the route stage's clock ECO padded into its window.
+- The power goal is met by 0.66 mW (99.34 mW). The detect gates are open about 40% of the time, so their bank
+  buffers toggle often: by our estimate the detect gates and their buffers take 1.34 mW against 1.16 mW for the
+  copies of release-1.5c, whose group drivers and delay cells are not counted in that.

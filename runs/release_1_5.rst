@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 has had three release runs. The first, release-1.5, was on commit 05fed92: the 1.5 RTL (the detectors' window sums and sign-change search, the frame-end step
+Release 1.5 has had four release runs. The first, release-1.5, was on commit 05fed92: the 1.5 RTL (the detectors' window sums and sign-change search, the frame-end step
 of the frame number, the detector's hold assertion and the test-mode reset bypass) laid out anew on release 1.0's
 outline, pins, SRAM places and grid, with ``signoff/crx_top_1_5.toml`` (the locked limits, the shared settings and a
 goal of at most 100 mW on ``power_mw``). The release run, release-1.5 in the run table, is ``make signoff
@@ -171,8 +171,72 @@ route stage's clock ECO pads come to about 3.2 mW in the sign-off's power table 
 The pads bring early branches, mostly the small banks, up to the tree's mean, since the derated skew leaves the raw
 arrivals only about 0.37 ns of spread. The slew pins over the bar are again behind unit gates of 10 or 11 registers.
 
-Not run
--------
+Fourth release run
+------------------
+
+Release-1.5d builds the clock structure of 50e7aaa (``layout_1_5.rst``, third layout): each unit gate's banks behind
+clock buffers of one gate copy per cluster, the copies on the centre's gate inverters. It is ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` in a fresh clone of 50e7aaa with an empty build folder, from 03:08 beside a CI run
+(``ci.rst``). Synthesis to hand-off took 16 min (03:08 to 03:24). Every stage repeated layout-1.5d of the
+development build (the same clock plan, the same 194 branches changed by the route stage's clock ECO)::
+
+  unit gates: 118 gates, 196 copies for clusters of banks, 927 bank buffers
+  spares: 972 cells on 81 tie nets, 972 met1 blockages on open outputs, nothing else moved
+  default clk_core sinks 15887  insertion 2.810 to 3.191 ns  skew 0.380 ns  register mean 3.042 ns
+  194 branches changed, 262 nets routed again
+  5c855c8f057f36b5c201989633ae1c40616d59636cb9a9b9883d80897e36e5d0  build/1_5/handoff/crx_top.gds
+  crx_top.lef against 1.1's: 181 and 181 pins; differences in shapes, layers, direction or use: none
+  crx_top.lef against the 1.5 GDS: lef-gds: 181 pins, 475 pin shapes, 0 faults
+  views: PASS, capture window: PASS, model check: PASS
+
+The first sign-off of this build failed the clocks check on the pending row of the tt slew, with nothing under it
+(``nothing fails under the pending row: remove the row``), and its power table came to 99.34 mW, so the goal's row
+would have failed the same way. That run was stopped at 03:55 before its verdict. The two rows were removed
+(fe2bf42), the clone pulled that commit, and ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran again in it. It
+rebuilt no stage, since no input of one had changed, and ran the hand-off's model check, the sign-off (56 min,
+03:56 to 04:51) and the project's checks, ending at 04:53 with exit 0::
+
+  PASS  design 14/14, size 2/2, structure 7/7, bench 17/17, equiv 6/6, crossings 10/10, coverage 3/3, grid 7/7,
+        placement 4/4, parasitics 3/3, electrical 19/19, corners 12/12, antenna 1/1, exceptions 3/3,
+        constrained 19/19, sdc 24/24, power 5/5, ir 2/2, rtl 7/7, lvs 12/12, macros 15/15, routing 6/6, drc 3/3,
+        gatesim 24/24, mutants 2/2, goals 5/5
+  OPEN  slack        40 of 42: setup/shift/ss -4.071 ns, setup/shift/tt -0.59824 ns (scan_en to
+                     u_capture.fall_frame$_DFF_N_/SCE, 5 of 52035 endpoints)
+  OPEN  clocks       15 of 16: port_skew/shift/ss/scan_clk 2.081 ns (487 of 16629 registers over);
+                     slew/func and slew/shift at tt 128.66 ps (u_capture.fall_frame$_DFF_N_/CLK), 0 of 16637 over
+  figures: bench_symbol_cycles=2435 synth_cells=70904 power_mw=99.343 setup_slack_ns=-4.071 hold_slack_ns=0.025024
+  SIGNOFF OPEN crx_top_1_5 (not signed off): 26 passed; open: slack, clocks
+
+Only the listed shift-mode ``scan_en`` items stay open. Each of the project's checks passed: scan shift, the
+four-state reset on RTL and netlist, the clock report with derates, capture window, shift skew (to 19.8 ns; the
+20.2 ns cases fail as they must), SRAM paths, decoder paths (the bad copy failing), the clock gates (900, every test
+enable on ``scan_en``, none behind another gate, ten SRAM gates), the spare table (193.9 um farthest, every pin
+reachable) and the constraints in both modes. Their tables, power tables and the comparison with 1.4, as the target
+wrote them into ``release_1_5/``, are in ``release_1_5d/``. The 15 figures went to ``signoff.csv`` as
+``crx_top_1_5`` in place of release-1.5c's. The mutants' survivors are those of release-1.5c. The sign-off with the
+release bars was not run, since the ``scan_en`` items would fail it.
+
+====================================== ==================== ====================
+Figure                                 release-1.5c         release-1.5d
+====================================== ==================== ====================
+verdict                                OPEN (3 open)        OPEN (2 open)
+power at the workload                  104.60 mW            99.34 mW
+clock class                            22.09 mW             16.51 mW
+clock pins over 150 ps at tt           175 (179.3 ps)       0 (128.7 ps)
+clk_core insertion / skew, ss, derated 3.421 / 0.659 ns     3.446 / 0.695 ns
+shift setup, scan_en (ss / tt)         -4.076 / -0.611 ns   -4.071 / -0.598 ns
+scan_en port skew (ss)                 2.022 ns             2.081 ns
+hold (ff)                              +0.036 ns            +0.025 ns
+clock gates / bank buffers             1,523 / 0            900 / 927
+cells placed                           81,171               80,825
+====================================== ==================== ====================
+
+The clock class falls by 5.58 mW (``release_1_5d/power_compare.txt``); the sequential and macro classes are as in
+1.5c and the combinational class 0.31 mW higher. The derated skew keeps 5 ps of margin against the 0.7 ns cap and
+the insertion 54 ps against 3.5 ns (``release_1_5d/clock_report.txt``).
+
+Not run in release-1.5
+----------------------
 
 The project's checks on the final layout (``make checks-final-1.5``: clock report with derates, scan shift, four-state
 reset, shift skew, SRAM and decoder paths, spare table, power tables and the comparison with 1.4) did not run in the

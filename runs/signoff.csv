@@ -75,17 +75,17 @@ crx_top_1_4,synth_cells,63033
 crx_top_1_4,timed_endpoints,62292
 crx_top_1_4,wire_length_um,2.82023e+06
 crx_top_1_5,bench_symbol_cycles,2435
-crx_top_1_5,cell_area_um2,900039
+crx_top_1_5,cell_area_um2,900825
 crx_top_1_5,core_area_um2,6.11067e+06
 crx_top_1_5,die_area_um2,6.21784e+06
 crx_top_1_5,die_aspect,1.4941
 crx_top_1_5,excepted_endpoints,1846
 crx_top_1_5,exceptions,16
-crx_top_1_5,hold_slack_ns,0.03647
+crx_top_1_5,hold_slack_ns,0.025024
 crx_top_1_5,max_delays_ns,13.333
 crx_top_1_5,period_ns,13.333
-crx_top_1_5,power_mw,104.599
-crx_top_1_5,setup_slack_ns,-4.07635
+crx_top_1_5,power_mw,99.3425
+crx_top_1_5,setup_slack_ns,-4.07097
 crx_top_1_5,synth_cells,70904
-crx_top_1_5,timed_endpoints,88623
-crx_top_1_5,wire_length_um,3.12376e+06
+crx_top_1_5,timed_endpoints,86754
+crx_top_1_5,wire_length_um,3.09816e+06
