@@ -343,6 +343,14 @@ cells again. A padded register branch is brought to between 0.12 ns below and 15
 delay cells. A branch without delay cells that arrives earlier than that gets one, unless even the shortest cell would
 make it later than that latest branch. The SRAM pins and clk_ctl are then set to their own windows.
 
+In release 1.5 a unit gate drives no register itself. The registers behind it stand in banks of at most 11 within
+150 um, each behind a clock buffer of its own (``clkbuf_8`` above six registers, else ``clkbuf_4``), which toggles
+only while the gate is open, and up to four banks within 120 um share one copy of the gate. The copies hang on the
+centre's gate inverters, each of which takes the gates of at most six of the plan's groups of unit gates, so that
+the bank buffer stands where a group driver stood, and a copy's delay cells set its whole cluster. The bank buffers
+also keep the clock pins' slew at tt under the 150 ps limit, which an ``sdlclkp_4`` breaks above about ten spread
+registers.
+
 SRAM clock pins hang on taps up to 0.2 ns earlier than the register mean, never later. clk_ctl drives only the
 northeast corner, about 1.9 mm from its pin, and delay at its root brings its mean arrival within 0.3 ns of clk_core's,
 because the two domains exchange single-cycle paths. rx_clk drives a small local tree at the west edge, under 1.5 ns of
