@@ -72,6 +72,7 @@ release-1.5c        383bfe4  make signoff        -4.076 (e) 0      +0.036   0   
 clock-1.5d (10)     (f)      clock trees         -          -      -        -          -         -            layout_1_5
 layout-1.5d         50e7aaa  flow, clock report  +0.771     0      +0.025   0          0         -            layout_1_5
 release-1.5d        50e7aaa  make signoff        -4.071 (e) 0      +0.025   0          0 (deck)  -            release_1_5
+shift-skew-tt-1.5d  50e7aaa  shift skew at tt    -          -      -        -          -         -            release_1_5
 =================== ======== =================== ========== ====== ======== ========== ========= ============ ========
 
 (a) route-1 and the routes behind timing2 were made by earlier versions of the back-end scripts, which were committed

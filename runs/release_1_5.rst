@@ -235,6 +235,15 @@ The clock class falls by 5.58 mW (``release_1_5d/power_compare.txt``); the seque
 1.5c and the combinational class 0.31 mW higher. The derated skew keeps 5 ps of margin against the 0.7 ns cap and
 the insertion 54 ps against 3.5 ns (``release_1_5d/clock_report.txt``).
 
+The release target runs the shift-skew check at ss and ff. For the tt column of the ``scan_en`` rule in
+*Integration*, Scan, the same target ran afterwards at tt alone on the release clone's final database and tt SPEF
+(``make shift-skew CHECK_CORNERS=tt_025C_1v80`` with ``CHECK_DB`` and ``CHECK_SPEF`` naming them and the checks'
+folders outside the clone, 4 threads); its table is ``release_1_5d/shift_skew_tt.txt``::
+
+  corner         before_rise after_rise before_fall after_fall
+  tt_025C_1v80         4.076      0.351       2.618     -1.138
+  link setup / hold with the pins 10 ns apart: at least 6.957 / 9.211 ns (rx_clk 10 ns early); shift skew: PASS
+
 Not run in release-1.5
 ----------------------
 
