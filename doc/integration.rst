@@ -178,10 +178,10 @@ description lists every element in shift order with its clock and edge.
 
 The project's scan shift simulation of the routed netlist passes with ``clk_ctl`` 1 ns and ``rx_clk`` 3 ns behind
 ``clk_core`` and with any skew up to 19.8 ns in either direction, its largest case below half the scan period, and
-fails at 20.2 ns, as it must. The SoC must keep the skew between the three clock pins within 10 ns in shift mode, which leaves
-half of that margin. The project's shift-skew check times the chains of the routed block with the shift constraints
-and ``clk_ctl``, ``rx_clk`` or both 10 ns early or late against ``clk_core``: the scan data pins after the lockup
-latches keep at least 4.631 ns of setup and 8.691 ns of hold at ss, both with ``rx_clk`` 10 ns early
+fails at 20.2 ns, as it must. The SoC must keep the skew between the three clock pins within 10 ns in shift mode,
+which leaves half of that margin. The project's shift-skew check times the chains of the routed block with the shift
+constraints and ``clk_ctl``, ``rx_clk`` or both 10 ns early or late against ``clk_core``: the scan data pins after the
+lockup latches keep at least 4.631 ns of setup and 8.691 ns of hold at ss, both with ``rx_clk`` 10 ns early
 (``runs/release_1_5d/shift_skew.txt``), and every other scan path keeps the slack it has with the pins in step.
 
 ``scan_en`` is held through the shift and is timed as an input of the scan clock. Around every change of
@@ -243,10 +243,10 @@ model can carry, so the SoC must allow for them:
 * The reset pins are bounded by 13.333 ns with the clock latency ignored. The model's reset arcs net the capture
   register's clock insertion off: 3.150 ns at ss and 1.161 ns at ff for ``rst_core_n`` and ``rst_ctl_n``, whose
   synchronizers are on ``clk_ctl``, and 1.139 and 0.437 ns for ``rst_rx_n`` on ``rx_clk`` (the clock report's
-  arrivals without derates), so the same bound on the model is about that much looser. The model check shows it for
-  ``rst_rx_n``: 5.713 ns of slack on the model against 4.673 ns in the block at ss, 1.040 ns looser. To hold the block's bound at the
-  top, time the reset pins on the netlist and SPEF, or add the insertion to the bound. The resets are synchronized
-  inside the block, so the bound only limits their latency.
+  per-sink arrivals without derates), so the same bound on the model is about that much looser. The model check
+  shows it for ``rst_rx_n``: 5.713 ns of slack on the model against 4.673 ns in the block at ss, 1.040 ns looser.
+  To hold the block's bound at the top, time the reset pins on the netlist and SPEF, or add the insertion to the
+  bound. The resets are synchronized inside the block, so the bound only limits their latency.
 
 Estimates
 ---------
