@@ -1,6 +1,15 @@
 Continuous integration run
 ==========================
 
+``.ci/run`` in a fresh clone of commit 449e294 (release-1.5d's design with the integration notes and README of its
+figures), with an empty HOME, a bare environment and an empty build folder, 15 cores, nothing else running: exit 0 in
+13 min 7 s (787 s). Model self-test, then the bench through the sign-off command (design 14 of 14, bench 17 of 17,
+coverage 3 of 3, mutants 2 of 2 with the same nine survivors), the unit benches, their bad copies and the SRAM
+assertion faults, beside the 1.5 RTL through the flow up to the stitched chains: 0 faults in func and shift mode,
+the early run on the stitched DEF (exceptions, sdc, constrained, placement), the stitched netlist EQUIVALENT to the
+RTL, the floorplan and scan check (39,274 passed, 0 failed) and 544 clock gates with every test enable on scan_en.
+The mutants took 740 s, and the bench's runs 30 s in all.
+
 ``.ci/run`` in a fresh clone of commit 50e7aaa (the clock change of release 1.5's fourth layout, which CI's flow
 up to the stitched chains does not reach), with an empty HOME, a bare environment and an empty build folder, 15
 cores, beside the fourth release run of 1.5: exit 0 in 14 min 17 s (857 s), with the results of the run on eb7b1bb
